@@ -55,7 +55,7 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$apb_clock -max 2500 [get_ports {scan_out[0]}]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 1} {$chain < 20} {incr chain} {
+for {set chain 1} {$chain < 24} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }

@@ -29,10 +29,10 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival pclk]
 
-# Ports on clk: command, response and scan chains 1 to 19
+# Ports on clk: command, response and scan chains 1 to 23
 set core_inputs [get_ports {cmd_valid cmd_data[*] cmd_fill[*]}]
 set core_outputs [get_ports {cmd_ready rsp_valid rsp_data[*] rsp_status[*]}]
-for {set chain 1} {$chain < 20} {incr chain} {
+for {set chain 1} {$chain < 24} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }

@@ -8,8 +8,13 @@ the plan, and the specification carries the fix as built. A finding is closed on
 the test or run named for it has passed on the design as built (LANES = 2). Until then
 it is pending.
 
+Items 11 to 16 were worked through later, against the RTL as built, and were found
+already handled by it. The specification now states each rule and its reason, and the
+tests named for them are the review bench's cases.
+
 Bench runs are named by their ``+test=`` argument, and every one passes at LANES = 2.
-The Murphi models are checked by ``make model``, and every model passes. Placement and
+The Murphi models are checked by ``make model``, where every model passes except the
+map path model (item 2). Placement and
 timing runs are recorded in ``runs/``. Placed timing is with ideal clocks, so findings
 3 and 10 are checked again after the clock tree and routing.
 
@@ -142,6 +147,80 @@ timing runs are recorded in ``runs/``. Placed timing is with ideal clocks, so fi
      - SEC-DED moves into TAG, after the tag macro's output.
      - placement run in ``runs/``, placed timing at SS
      - closed at placement by run P3, where the worst TAG to LKP path has +36.1 ps
+   * - 11
+     - An INVAL of a dirty line and a FILL with a dirty victim return corrected data. If
+       their map slot counted as free, a buffered update could be written there, the
+       read would miss its row's mark, and a failed macro plus one more bad symbol
+       would come back uncorrectable instead of erasure-corrected.
+     - serious
+     - A slot is free only when it reads no data. Every FILL and every INVAL hit on a
+       dirty line read the map at DRD and decide in DEC, as a READ hit does. This was
+       already so in the RTL and the specification now says why.
+     - review bench case 1, a marked row with a failed macro and one more bad symbol,
+       returned by a dirty INVAL and by a FILL of the present dirty line. Python model
+       test of dirty victims.
+     - closed, case 1 passes. At LANES = 2 only a firmware entry was seen waiting at such a slot, never a count or mark update.
+   * - 12
+     - A row at count 3 with threshold 4 is corrected while the update buffer is full
+       of counts. If the mark change found no room, reads of the row three or more
+       slots later would decode without the mark.
+     - serious
+     - A mark change pushes out a count-only entry. At LANES = 2 no two map reads are
+       adjacent, so at most three mark changes are ever buffered and a mark is never
+       dropped. The bound is derived in the specification and asserted in the RTL.
+       LANES = 4 would need every acceptance given to bubbles while a mark waits and
+       seven general entries, which is not built.
+     - review bench case 2, the marking read followed by reads of the row with one
+       more bad symbol, with the buffer loaded by corrections of other rows, and the
+       RTL assertion in every bench run. Python model test of the mark after a
+       threshold of 4.
+     - closed at LANES = 2, case 2 passes, though the bench never filled the buffer (it held one general entry at most). Open for LANES = 4.
+   * - 13
+     - A firmware mark or clear could be overwritten later by an older count update
+       still in the buffer, and a firmware read could return an entry older than the
+       one the next read would use.
+     - serious
+     - A firmware command reads its row in a free slot and passes the pipeline like a
+       read. In DEC its result is built from the newest view and takes the place of its
+       slot's decision, so a set or clear replaces the row's buffered entry, and
+       MAP_DATA shows that result.
+     - review bench case 3, a set and a clear of a row with a count update buffered,
+       and a read of the row right after. ``+test=apb_map``.
+     - closed, case 3 passes. The bench reached the same-cycle decision path but never a count of the row still buffered when the firmware command decided.
+   * - 14
+     - Errors can come every other cycle at 1.1 GHz while an APB transfer takes several
+       ``pclk`` cycles. Counters or sticky bits kept on the ``pclk`` side behind a busy
+       handshake would lose events.
+     - serious
+     - Counters, IRQ_STATUS and both error logs are ``clk``-domain registers updated
+       at full rate. A read crosses as a held snapshot, and a clear acts in the
+       ``clk`` domain at one edge. Only the IRQ_STATUS levels cross for ``apb_irq``.
+     - review bench case 4, corrected and uncorrectable reads at full rate while the
+       counters and logs are read over APB, counts compared with the reads sent
+     - closed, case 4 passes
+   * - 15
+     - An APB reset while the core waits for a bubble to finish a ``MAP_CMD`` write.
+       If each side simply copied the other's toggle, the core's late flip would leave
+       the toggles apart while idle, a false request or a false completion.
+     - serious
+     - While the core sees ``apb_up`` low it takes no request, holds its answer toggle
+       at 0 and finishes the taken command without answering it. The APB side keeps
+       its toggle through reset and copies the held 0 once, 20 ``pclk`` cycles after
+       release, before it raises ``apb_up`` at 31.
+     - review bench case 5, the APB reset during a ``MAP_CMD`` under full-rate reads,
+       then accesses right after it. ``+test=apb_reset``.
+     - closed, case 5 passes. The core was waiting for its slot in 4 of the 20 resets during a ``MAP_CMD``.
+   * - 16
+     - Two READ misses to a sector bring two FILLs of it. A second FILL that chose an
+       invalid way would leave two valid copies of one tag.
+     - minor
+     - A FILL whose tag is present uses that way as its victim and reports hit = 1,
+       the old dirty bit and, for a dirty line, the old data. LKP asserts that at most
+       one way matches.
+     - review bench case 6, two misses and two FILLs of one sector, then an INVAL and
+       a READ that must miss, with the RTL assertion in every bench run. Python model
+       test of the refill.
+     - closed, case 6 passes, and the assertion stopped a broken copy of the RTL
 
 The review also recomputed the following and found them within budget: the outline
 against the macro sizes and the pin count of each edge, the tag path, the address

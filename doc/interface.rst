@@ -51,8 +51,8 @@ port             dir  width  clock     description
 ``apb_irq``      out  1      ``pclk``  level interrupt, OR of the synchronised IRQ_STATUS
                                        bits that IRQ_MASK enables
 ``scan_en``      in   1                scan shift enable, 0 in functional mode
-``scan_in``      in   20               scan chain inputs
-``scan_out``     out  20               scan chain outputs, 0 in the RTL
+``scan_in``      in   24               scan chain inputs
+``scan_out``     out  24               scan chain outputs, 0 in the RTL
 ===============  ===  =====  ========  =====================================================
 
 Commands
@@ -90,6 +90,12 @@ FILL
   valid and dirty before the command are returned, and its corrected data too when it
   was valid and dirty. The way then holds the new tag, valid = 1 and dirty = attr, the
   sector is written from ``cmd_fill`` and the PLRU state is updated to that way.
+
+  A FILL of a tag that is already present is therefore a replacement in place. It
+  returns hit = 1, that way, valid = 1, its own tag as victim tag and the old dirty bit,
+  with the old data when the line was dirty, so a second FILL of a sector never creates a
+  second copy. A set holds each tag in at most one valid entry, unless a tag entry with
+  three or more bad bits is miscorrected into a copy of another.
 
 INVAL
   On a hit the entry is cleared (valid = 0, dirty = 0, the tag bits are kept) and the
@@ -242,12 +248,12 @@ requests meet on one set, row, way or map entry, the outcome is as follows.
    * - READ after a WRITE, FILL or INVAL of its set or sector
      - in order, at every distance (1, 2, or 4 and more slots, as no command issues
        3 slots after a WRITE, FILL or INVAL)
-   * - two FILLs of one tag back to back
+   * - two FILLs of one tag back to back, for example after two READ misses to it
      - the second finds the tag present (hit = 1) in the way the first wrote and
-       returns the first's line as its victim
+       returns the first's line as its victim. The set keeps one copy of the tag.
    * - reads of a row 1 to 4 slots after the read whose correction sets its mark
-     - decoded with the mark, as in sequential execution, unless the mark change is
-       dropped (below)
+     - decoded with the mark, as in sequential execution. At LANES = 2 a mark change
+       is never dropped (below).
    * - APB access to CTRL, counters or logs against commands in flight
      - the access takes effect between two commands, and for commands in flight
        during the access the order is free. Commands taken after the transfer
@@ -272,11 +278,11 @@ requests meet on one set, row, way or map entry, the outcome is as follows.
        clear is captured.
    * - map update of a new row with the four buffer entries taken and none being
        written at that edge
-     - dropped, or for a mark change, the lowest count-only entry is dropped in its
-       place. ``CNT_DROPPED`` counts the drop and COUNT_DROPPED is set. The one or two
-       reads right behind a dropped update (one at LANES = 2) may already have used
-       it. A dropped mark is set again by the next correcting read of the row. This is
-       the one timing-dependent outcome.
+     - a count update is dropped. A mark change pushes out the lowest count-only
+       entry instead, and at LANES = 2 it always finds one, so a mark is never lost and
+       every later read of the row decodes with it. ``CNT_DROPPED`` counts the lost
+       count and COUNT_DROPPED is set. A dropped count delays the row's mark by one
+       correcting read. This is the one timing-dependent outcome.
    * - core reset in mid-traffic
      - see Reset
    * - APB reset in mid-traffic, or with an access in flight
@@ -493,4 +499,4 @@ Scan
 
 In functional mode ``scan_en`` must be 0. When it is 1, every macro's chip enable is
 held low and every clock gate is open, so the macros keep their contents while the
-chains shift. Chain 0 holds the ``pclk`` flops and chains 1 to 19 the ``clk`` flops.
+chains shift. Chain 0 holds the ``pclk`` flops and chains 1 to 23 the ``clk`` flops.

@@ -115,6 +115,12 @@ Every FILL, and every WRITE or INVAL that hits, writes the whole tag row of its 
 *t* + 3, where *t* is its issue edge (see the pipeline below). We call these tag-writing
 commands.
 
+A FILL whose tag is already present in a valid entry takes that way as its victim, so
+refilling a sector replaces it in place and a set never holds two valid copies of a tag.
+Two copies could only come from a tag entry with three or more bad bits that SEC-DED
+miscorrects into a copy of another entry. ``lopburi_request`` asserts that at most one
+way matches in LKP.
+
 Replacement is tree pseudo-LRU, 7 bits per set, 448 flops in total. The state is kept
 in flops, not in the tag macro, and is read and updated in LKP.
 
@@ -229,6 +235,12 @@ bubble slot, for a READ, WRITE or INVAL that misses, for an INVAL hit on a clean
 and for a reserved op. Every FILL reads its row, since the write merges into it, and so
 does a WRITE hit. ``drd_write`` is set for a WRITE hit and for every FILL. Count
 updates use free map slots only and never ask for a bubble.
+
+A slot is free only when it reads no data. An INVAL hit on a dirty line and a FILL
+with a valid dirty victim return corrected data, so they read the map at DRD and decide
+in DEC like a READ hit. If their slot were used for a map write instead, a marked row
+would be decoded without its mark, and a read of a failed macro with one more bad symbol
+would come back uncorrectable instead of erasure-corrected.
 
 Bypasses
 --------
@@ -459,16 +471,36 @@ inserted at each edge.
    map at the same edge.
 #. When there is no room, the update is dropped, counted in ``CNT_DROPPED`` and the
    count_dropped event is raised. A mark change first pushes out the lowest entry that
-   holds only a count update, and that lost count is the one counted. Only when all four
-   entries hold mark changes is the mark change itself dropped.
+   holds only a count update, and that lost count is the one counted.
 
-A dropped mark change is made again by the next correcting read of the row. The one or
-two reads right behind the dropped update (one at LANES = 2) may already have used it,
-because they take it by bypass before it reaches the buffer. Drops are the only place
-where the bank's result depends on timing. At LANES = 2 every other map slot is free,
-so they are rare. At LANES = 4 with a failed macro under READ hits at full rate
-(``+test=failed_macro``), the bench saw 5,000 READ hits in 5,020 cycles (70.13 GB/s),
-20 marks and 3,924 count updates dropped.
+At LANES = 2 a mark change is never dropped, because at most three mark changes are
+ever buffered and the fourth general entry is then free or holds a count. Data-reading
+commands issue at most every other cycle, so no two map reads are in adjacent slots and
+no two decisions come in adjacent cycles. Every decision is therefore followed, within
+two cycles, by a free slot, and a buffered mark change is written there ahead of any
+count. The reads alone thus never keep more than one mark change waiting. The only other
+users of free slots are firmware commands. A set or clear takes at most two of them (its
+read and its own entry), and the next command cannot start before the answer has
+crossed to ``pclk`` and back, so each of the two can leave one more mark change waiting.
+A waiting mark change also asks for a bubble, which adds a free slot within a few
+cycles. ``lopburi_erasure_map`` asserts the bound of three at LANES = 2.
+
+Count updates ask for no bubble, so at LANES = 2 they can still be dropped, though only
+when firmware sets or clears take free slots while nearly every read changes its entry.
+A dropped count only delays the row's mark by one correcting read. With a failed macro
+under READ hits at full rate (``+test=failed_macro``), the bench saw 64 marks set and
+no update dropped at LANES = 2. At LANES = 4 it saw 5,000 READ hits in 5,020 cycles
+(70.13 GB/s), 20 marks and 3,924 count updates dropped.
+
+At LANES = 4 a read can decide a mark change in every cycle, and one bubble in flight
+at a time gives the map only about one extra slot in five, so four entries do not hold
+every mark change under READ hits at full rate. Let the first mark change come from a
+read issued at *t*. It enters the buffer at *t* + 8, and its bubble is taken at *t* + 10,
+after the commands accepted up to *t* + 9. Those issue by *t* + 11, so twelve reads (*t*
+to *t* + 11) can decide mark changes, entering at *t* + 8 to *t* + 19, while the bubble
+behind them reaches the map at *t* + 15. LANES = 4 therefore needs two changes before
+it can be built: every chance to accept goes to a bubble while a mark change waits, and
+the buffer holds seven general entries, the peak of that sequence. Neither is built.
 
 The clear rewrite of an uncorrectable entry takes a free entry if one exists. It is
 left out when the row is buffered or was written in the last two slots, since a newer
@@ -836,15 +868,16 @@ Scan
 ====
 
 Every flop except the first stage of a synchroniser is on a scan chain. There are
-N = 20 chains. Chain 0 holds the ``pclk``-domain flops (about 150, estimate). Chains 1
-to 19 hold the ``clk``-domain flops, no chain mixes clocks, and each holds at most about
-600 flops. The ``clk`` domain has an estimated 11,500 flops, the largest groups being
-the fill data pipeline (about 3,100), the data pipeline from DQ to RSP (about 2,700),
-the issue queue (about 1,100) and the decode registers (about 1,500). Nineteen chains
-give about 605 flops a chain, so a shift load at 100 MHz takes about 6 µs.
+N = 24 chains. Chain 0 holds the ``pclk``-domain flops. Chains 1 to 23 hold the
+``clk``-domain flops, no chain mixes clocks, and each holds at most about 600 flops.
+The largest groups are the fill data pipeline (about 3,100, estimate), the data
+pipeline from DQ to RSP (about 2,700), the issue queue (about 1,100) and the decode
+registers (about 1,500). Scan insertion in run P3 found 13,692 flops, 85 of them on
+``pclk``, and with 20 chains put 716 on each ``clk`` chain. The 13,607 ``clk`` flops
+over 23 chains give about 592 a chain, so a shift load at 100 MHz takes about 6 µs.
 
 The chains are stitched after synthesis by location, chain 1 at the west end to chain
-19 at the east end, in placement order within each chain. In the RTL, ``scan_in`` is
+23 at the east end, in placement order within each chain. In the RTL, ``scan_in`` is
 read nowhere and ``scan_out`` is driven 0.
 
 ``scan_en`` is the shift enable, the test enable of every clock gate, and forces every

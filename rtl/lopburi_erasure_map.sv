@@ -573,6 +573,17 @@ module lopburi_erasure_map
     assign history_value[j] = value;
   end
 
+  // At LANES = 2 no two reads are adjacent, so a mark change waits for at most one free slot, and a firmware
+  // command takes at most two more. At most three general entries ever hold mark changes, which leaves every new
+  // mark change a count-only entry to push out.
+  if (LANES == 2) begin : g_mark_room
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(&(entry_valid[GENERAL-1:0] & entry_urgent[GENERAL-1:0])));
+      end
+    end
+  end
+
   // -------------------------------------------------------------------------------------------------------------
   // Bubble request and events
   // -------------------------------------------------------------------------------------------------------------

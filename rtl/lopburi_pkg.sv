@@ -10,7 +10,7 @@ package lopburi_pkg;
   localparam int COMMAND_WIDTH = 40;
   localparam int SECTOR_BITS = 512;
   localparam int STATUS_WIDTH = 50;
-  localparam int SCAN_CHAINS = 20;
+  localparam int SCAN_CHAINS = 24;
   localparam int POSITIONS = 20;
   localparam int CODEWORDS = 4;
   localparam int TAG_BITS = 24;

@@ -501,6 +501,13 @@ module lopburi_request
   assign hit = |match;
   assign any_free = !(&usable);
 
+  // A FILL of a present tag rewrites that way, so no set holds a tag twice.
+  always_ff @(posedge clk) begin
+    if (!rst && is_lookup) begin
+      assert ((match & (match - 8'd1)) == 8'd0);
+    end
+  end
+
   // victim
   logic [2:0] plru_way;
   logic [7:0] plru_onehot;

@@ -1,4 +1,4 @@
-include = "signoff/lopburi_bank.limits.toml"
+include = ["signoff/lopburi_bank.limits.toml", "signoff/lopburi_bank.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -34,10 +34,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis; the RTL ties scan_out low"
 
+# Directed tests of map, event, APB reset and refill corner cases, one run a case, with the same fault package and
+# macro models as the main bench.
+[[extra_bench]]
+top = "lopburi_review_tb"
+files = [
+  "tb/lopburi_fault_pkg.sv",
+  "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeram7_64x256.sv",
+  "tb/models/fakeram7_256x32.sv",
+  "tb/lopburi_review_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=review_case1",
+  "+test=review_case2",
+  "+test=review_case3",
+  "+test=review_case4",
+  "+test=review_case5",
+  "+test=review_case6",
+]
+
 [power]
 workload = "test=workload"
 
-# Scan ports in functional mode. Chain 0 is clocked by pclk and keeps the APB budget; chains 1 to 19 are on clk and
+# Scan ports in functional mode. Chain 0 is clocked by pclk and keeps the APB budget; chains 1 to 23 are on clk and
 # keep the command and response budgets. scan_en is 0 in this mode, so these paths are timed only to bound them.
 [[timing.port]]
 name = "scan_in[0]"
@@ -58,3 +79,21 @@ input_ns = [0.0, 0.410]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.365]
+
+# Map commands under READ hits that keep changing the row's entry
+[[extra_bench]]
+top = "lopburi_cover_tb"
+files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_256x64.sv",
+         "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x32.sv", "tb/lopburi_cover_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=map_contention +seed=1", "+test=map_contention +seed=2"]
+
+[[coverage.exclude]]
+module = "lopburi_apb"
+text = ["end else if (core_wait) begin"]
+reason = "The else arm needs PSEL held with PENABLE low after the setup phase, which APB4 never allows, so in every legal cycle a transfer completes, starts or waits for the core. An exclusion takes the whole line, so the arm that waits for the core is left out too, although the benches reach it."
+
+[[coverage.exclude]]
+module = "lopburi_erasure_map"
+text = ["end else if (|free_general) begin", "if (insert_urgent) begin"]
+reason = "The update buffer can fill only at LANES = 4. At LANES = 2 no two map reads are in adjacent slots, so every read and every firmware read has a free slot of its own beside it that writes a buffered entry, and the four general entries are never all taken. This leaves out the drop and the push-out of a count entry. An exclusion takes the whole line, so the allocation arm on the drop's line is left out too, although the benches reach it."

@@ -58,8 +58,8 @@ module lopburi_tb;
   logic         apb_pslverr;
   logic         apb_irq;
   logic         scan_en = 1'b0;
-  logic [19:0]  scan_in = 20'h5A3C1;
-  logic [19:0]  scan_out;
+  logic [23:0]  scan_in = 24'h45A3C1;
+  logic [23:0]  scan_out;
 
   // The bench procedures set these; module processes copy them to the pins at the falling edges, because the
   // simulator does not always propagate a pin written from a class method into the design's logic.
@@ -973,7 +973,7 @@ module lopburi_tb;
     // reset and checked for normal service afterwards.
     task automatic scan_check();
       line_t       l;
-      logic [19:0] seen_out;
+      logic [23:0] seen_out;
       int          accepted;
 
       l.set = 6'(random32());
@@ -1000,7 +1000,7 @@ module lopburi_tb;
       end
       @(negedge clk);
       scan_en = 1'b0;
-      scan_in = 20'h5A3C1;
+      scan_in = 24'h45A3C1;
       command_queue.delete();
       presenting = 1'b0;
       cmd_valid = 1'b0;

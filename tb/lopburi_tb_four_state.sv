@@ -27,8 +27,8 @@ module lopburi_tb_four_state;
   logic         apb_pslverr;
   logic         apb_irq;
   logic         scan_en = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
 
   int  unknowns = 0;
   int  wrong_values = 0;

@@ -341,6 +341,76 @@ class TestIssueCycles(unittest.TestCase):
         self.assertEqual((second.data, second.results), (sector(23), [0, 0, 0, 1]))
 
 
+class TestMapSlotsAndRefills(unittest.TestCase):
+    def setUp(self):
+        self.bank = B.Bank(lanes=2)
+        self.bank.apb_write(B.CTRL, 4)
+
+    def test_dirty_victims_decode_with_the_mark(self):
+        # a FILL of a present dirty line and an INVAL of a dirty line return data decoded with the row's mark
+        first = sector(30)
+        second = sector(31)
+        self.bank.execute(command(B.FILL, 9, 0x40, attr=1, fill=first))
+        row = B.data_row(9, 0)
+        self.bank.set_macro_mask(7, 0x00000000_FF00FF00)
+        for _ in range(4):
+            self.assertEqual(self.bank.execute(command(B.READ, 9, 0x40)).results, [0, 1, 0, 1])
+        self.assertEqual(self.bank.map_entry(row), erasure_map.MapEntry(1, 7, 7, 4))
+
+        self.bank.set_data_row_mask(12, row, 0x00000000_0000FF00)
+        response = self.bank.execute(command(B.FILL, 9, 0x40, attr=1, fill=second))
+        self.assertEqual((response.hit, response.way, response.valid, response.dirty, response.data_valid),
+                         (1, 0, 1, 1, 1))
+        self.assertEqual((response.victim_tag, response.results, response.data), (0x40, [0, 2, 0, 2], first))
+
+        response = self.bank.execute(command(B.INVAL, 9, 0x40))
+        self.assertEqual((response.hit, response.data_valid, response.results, response.data),
+                         (1, 1, [0, 2, 0, 2], second))
+        self.assertEqual(self.bank.counters["uncorrectable"], 0)
+
+    def test_mark_is_used_by_the_next_read(self):
+        # count 3 at threshold 4, other rows corrected in between, then the marking read and one right behind it
+        # with one more bad symbol
+        data = sector(32)
+        self.bank.execute(command(B.FILL, 11, 0x51, fill=data), cycle=0)
+        for other in range(4):
+            self.bank.execute(command(B.FILL, 20 + other, 0x60, fill=sector(40 + other)), cycle=4 + 2 * other)
+        row = B.data_row(11, 0)
+        self.bank.set_macro_mask(3, 0x00000000_000000FF)
+        cycle = 20
+        for _ in range(3):
+            self.bank.execute(command(B.READ, 11, 0x51), cycle=cycle)
+            cycle += 2
+        self.assertEqual(self.bank.map_entry(row), erasure_map.MapEntry(0, 0, 3, 3))
+        for other in range(4):
+            self.assertEqual(self.bank.execute(command(B.READ, 20 + other, 0x60), cycle=cycle).results, [1, 0, 0, 0])
+            cycle += 2
+
+        self.assertEqual(self.bank.execute(command(B.READ, 11, 0x51), cycle=cycle).results, [1, 0, 0, 0])
+        self.assertEqual(self.bank.map_entry(row), erasure_map.MapEntry(1, 3, 3, 4))
+        self.bank.set_data_row_mask(9, row, 0x00000000_000000FF)
+        response = self.bank.execute(command(B.READ, 11, 0x51), cycle=cycle + 2)
+        self.assertEqual((response.results, response.data), ([2, 0, 0, 0], data))
+
+    def test_second_fill_of_a_sector_replaces_in_place(self):
+        first = sector(33)
+        second = sector(34)
+        self.assertEqual(self.bank.execute(command(B.READ, 12, 0x70)).hit, 0)
+        self.assertEqual(self.bank.execute(command(B.READ, 12, 0x70)).hit, 0)
+        response = self.bank.execute(command(B.FILL, 12, 0x70, fill=first))
+        self.assertEqual((response.hit, response.way, response.valid), (0, 0, 0))
+        response = self.bank.execute(command(B.FILL, 12, 0x70, fill=second))
+        self.assertEqual((response.hit, response.way, response.valid, response.dirty, response.data_valid),
+                         (1, 0, 1, 0, 0))
+        self.assertEqual(response.victim_tag, 0x70)
+        self.assertEqual(self.bank.execute(command(B.READ, 12, 0x70)).data, second)
+
+        # one copy: after one INVAL the tag is gone and the next FILL of another tag takes way 0 again
+        self.assertEqual(self.bank.execute(command(B.INVAL, 12, 0x70)).hit, 1)
+        self.assertEqual(self.bank.execute(command(B.READ, 12, 0x70)).hit, 0)
+        self.assertEqual(self.bank.execute(command(B.FILL, 12, 0x71)).way, 0)
+
+
 class TestRandomSequences(unittest.TestCase):
     def test_against_a_dictionary(self):
         # fault-free traffic over four sets and twelve tags: every READ returns the last data written
