@@ -80,13 +80,15 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.365]
 
-# Map commands under READ hits that keep changing the row's entry
+# Map commands under READ hits that keep changing the row's entry, and tag rows rewritten around an uncorrectable
+# entry
 [[extra_bench]]
 top = "lopburi_cover_tb"
 files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_256x64.sv",
          "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x32.sv", "tb/lopburi_cover_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=map_contention +seed=1", "+test=map_contention +seed=2"]
+plusargs = ["+test=map_contention +seed=1", "+test=map_contention +seed=2", "+test=tag_write_back +seed=1",
+            "+test=tag_write_back +seed=2", "+test=tag_write_back +seed=3"]
 
 [[coverage.exclude]]
 module = "lopburi_apb"

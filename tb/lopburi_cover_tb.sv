@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Testbench of lopburi_bank for map commands that meet a buffered update of their row
+// Directed tests of lopburi_bank for map commands against buffered updates and tag rows rewritten around a bad entry
 module lopburi_cover_tb;
   import lopburi_ref_pkg::*;
 
@@ -146,6 +146,9 @@ module lopburi_cover_tb;
 
   line_t lines [$];
 
+  // last response seen for each id, for checks that do not go through the reference
+  response_t seen_by_id [logic [5:0]];
+
   // ---------------------------------------------------------------------------------------------------------------
   // bench procedures
 
@@ -195,6 +198,15 @@ module lopburi_cover_tb;
       c.gap = gap;
       next_id = next_id + 6'd1;
       command_queue.push_back(c);
+    endfunction
+
+    function automatic logic [5:0] send_tracked(logic [2:0] op, logic [5:0] set, logic [23:0] tag, logic attr,
+                                                logic [511:0] fill, int gap);
+      logic [5:0] id;
+      id = next_id;
+      seen_by_id.delete(id);
+      send(op, set, tag, attr, fill, gap);
+      return id;
     endfunction
 
     function automatic string describe(response_t r);
@@ -542,6 +554,217 @@ module lopburi_cover_tb;
       end
     endtask
 
+    // -------------------------------------------------------------------------------------------------------------
+    // tag_write_back
+
+    // Fields of one response against values worked out from the specification alone, so that an error shared by
+    // the reference and the design still shows.
+    function automatic void expect_lookup(logic [5:0] id, logic hit, int way, logic valid, logic dirty,
+                                          logic data_valid, logic [23:0] victim_tag, logic [1:0] tag_ecc,
+                                          string what);
+      response_t r;
+      if (!seen_by_id.exists(id)) begin
+        fail($sformatf("%s: no response for id %0d", what, id));
+        return;
+      end
+      r = seen_by_id[id];
+      if (r.hit !== hit || r.way !== 3'(way) || r.valid !== valid || r.dirty !== dirty || r.data_valid !== data_valid
+          || r.victim_tag !== victim_tag || r.tag_ecc !== tag_ecc) begin
+        fail($sformatf("%s: %s, expected hit=%0d way=%0d valid=%0d dirty=%0d dv=%0d tag_ecc=%0d victim=%h", what,
+                       describe(r), hit, way, valid, dirty, data_valid, tag_ecc, victim_tag));
+      end
+    endfunction
+
+    function automatic void expect_data(logic [5:0] id, logic [511:0] sector, string what);
+      response_t r;
+      if (!seen_by_id.exists(id)) begin
+        return;
+      end
+      r = seen_by_id[id];
+      if (r.result !== 8'h00 || r.data !== sector) begin
+        fail($sformatf("%s: result %b, data %s the sector stored", what, r.result,
+                       (r.data === sector) ? "equals" : "differs from"));
+      end
+    endfunction
+
+    function automatic logic [23:0] fresh_tag(logic [23:0] tags [WAYS], int way);
+      logic [23:0] tag;
+      logic        taken;
+      do begin
+        tag = (random32() & 24'hFFFFF8) | 24'(way);
+        taken = 1'b0;
+        for (int w = 0; w < WAYS; w++) begin
+          taken = taken | (tags[w] == tag);
+        end
+      end while (taken);
+      return tag;
+    endfunction
+
+    // A stored double-bit error in one way of a full set, then a WRITE hit, a FILL hit and an INVAL hit on other
+    // ways of the set. Each of them rewrites the tag row, and the bad entry must be written back as it was read, so
+    // every later lookup still reports tag_ecc = 2 and counts in CNT_TAG_UNCORRECTABLE. The first READ behind each
+    // writer takes the row by bypass and the next one reads the macro. A FILL of a new tag then takes the way left
+    // invalid by the INVAL, which is below the bad way. The last FILL finds the bad way as the lowest invalid way,
+    // replaces it and ends the errors of the set.
+    task automatic test_tag_write_back();
+      logic [5:0]   set;
+      logic [23:0]  tags [WAYS];
+      logic [511:0] sectors [WAYS];
+      logic         dirty [WAYS];
+      int           ways [3];
+      int           bad_way;
+      int           way;
+      int           bit_a;
+      int           bit_b;
+      int           lookups;
+      logic [5:0]   id;
+      logic [5:0]   bad_id;
+      logic [5:0]   own_id;
+      logic         attr;
+      logic         old_dirty;
+      logic [511:0] old_sector;
+      logic [23:0]  old_tag;
+      string        what;
+
+      // a full set, way w holding tags[w]
+      set = 6'(random_below(SETS));
+      for (int w = 0; w < WAYS; w++) begin
+        tags[w] = '0;
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        tags[w] = fresh_tag(tags, w);
+        sectors[w] = random_sector();
+        dirty[w] = logic'(random32());
+        id = send_tracked(OP_FILL, set, tags[w], dirty[w], sectors[w], 0);
+        drain(2);
+        expect_lookup(id, 1'b0, w, 1'b0, 1'b0, 1'b0, 24'h0, 2'd0, $sformatf("FILL of way %0d", w));
+      end
+      reg_expect(REG_CNT_TAG_UNCORRECTABLE, 32'h0, "tag write-back, before the error");
+
+      // the bad way, then the ways of the WRITE, the FILL and the INVAL, the last one below the bad way
+      bad_way = 2 + random_below(5);
+      ways[2] = random_below(bad_way);
+      ways[0] = random_below(WAYS);
+      while (ways[0] == bad_way || ways[0] == ways[2]) begin
+        ways[0] = random_below(WAYS);
+      end
+      ways[1] = random_below(WAYS);
+      while (ways[1] == bad_way || ways[1] == ways[2] || ways[1] == ways[0]) begin
+        ways[1] = random_below(WAYS);
+      end
+      bit_a = random_below(32);
+      bit_b = (bit_a + 1 + random_below(31)) % 32;
+      $display("tag write-back: set %0d, bad way %0d (bits %0d and %0d), WRITE way %0d, FILL way %0d, INVAL way %0d",
+               set, bad_way, bit_a, bit_b, ways[0], ways[1], ways[2]);
+
+      // stored upset, mirrored into the reference
+      lopburi_fault_pkg::upset_tag_bit(set, 32 * bad_way + bit_a);
+      lopburi_fault_pkg::upset_tag_bit(set, 32 * bad_way + bit_b);
+      model.tag_mem[set][bad_way][bit_a] = ~model.tag_mem[set][bad_way][bit_a];
+      model.tag_mem[set][bad_way][bit_b] = ~model.tag_mem[set][bad_way][bit_b];
+      lookups = 0;
+
+      id = send_tracked(OP_READ, set, tags[bad_way], 1'b0, random_sector(), 0);
+      lookups++;
+      drain(2);
+      expect_lookup(id, 1'b0, 0, 1'b0, 1'b0, 1'b0, 24'h0, 2'd2, "READ of the bad way before any write");
+
+      // WRITE hit, FILL hit, INVAL hit, then a FILL of a new tag into the invalidated way
+      for (int step = 0; step < 4; step++) begin
+        way = ways[(step == 3) ? 2 : step];
+        old_dirty = dirty[way];
+        old_sector = sectors[way];
+        old_tag = tags[way];
+        attr = logic'(random32());
+        case (step)
+          0: begin
+            what = "WRITE hit";
+            sectors[way] = random_sector();
+            dirty[way] = 1'b1;
+            id = send_tracked(OP_WRITE, set, tags[way], attr, sectors[way], 0);
+          end
+          1: begin
+            what = "FILL hit";
+            sectors[way] = random_sector();
+            dirty[way] = attr;
+            id = send_tracked(OP_FILL, set, tags[way], attr, sectors[way], 0);
+          end
+          2: begin
+            what = "INVAL hit";
+            dirty[way] = 1'b0;
+            id = send_tracked(OP_INVAL, set, tags[way], attr, random_sector(), 0);
+          end
+          default: begin
+            what = "FILL of a new tag";
+            tags[way] = fresh_tag(tags, way);
+            sectors[way] = random_sector();
+            dirty[way] = attr;
+            id = send_tracked(OP_FILL, set, tags[way], attr, sectors[way], 0);
+          end
+        endcase
+        lookups++;
+
+        // The READ right behind the writer takes the row by bypass. The order alternates so that both ways are
+        // seen that way, and a second pair after a gap reads the macro.
+        for (int pass = 0; pass < 2; pass++) begin
+          if ((step + pass) % 2 == 0) begin
+            bad_id = send_tracked(OP_READ, set, tags[bad_way], 1'b0, random_sector(), 8 * pass);
+            own_id = send_tracked(OP_READ, set, tags[way], 1'b1, random_sector(), 0);
+          end
+          else begin
+            own_id = send_tracked(OP_READ, set, tags[way], 1'b1, random_sector(), 8 * pass);
+            bad_id = send_tracked(OP_READ, set, tags[bad_way], 1'b0, random_sector(), 0);
+          end
+          lookups += 2;
+          drain(2);
+          expect_lookup(bad_id, 1'b0, 0, 1'b0, 1'b0, 1'b0, 24'h0, 2'd2,
+                        $sformatf("READ of the bad way after the %s, pass %0d", what, pass));
+          if (step == 2) begin
+            expect_lookup(own_id, 1'b0, 0, 1'b0, 1'b0, 1'b0, 24'h0, 2'd2,
+                          $sformatf("READ of the invalidated way after the %s, pass %0d", what, pass));
+          end
+          else begin
+            expect_lookup(own_id, 1'b1, way, 1'b1, dirty[way], 1'b1, 24'h0, 2'd2,
+                          $sformatf("READ of the written way after the %s, pass %0d", what, pass));
+            expect_data(own_id, sectors[way], $sformatf("READ of the written way after the %s, pass %0d", what,
+                                                        pass));
+          end
+        end
+
+        case (step)
+          0: expect_lookup(id, 1'b1, way, 1'b1, 1'b1, 1'b0, 24'h0, 2'd2, what);
+          1: expect_lookup(id, 1'b1, way, 1'b1, old_dirty, old_dirty, old_tag, 2'd2, what);
+          2: expect_lookup(id, 1'b1, way, 1'b1, old_dirty, old_dirty, 24'h0, 2'd2, what);
+          default: expect_lookup(id, 1'b0, way, 1'b0, 1'b0, 1'b0, old_tag, 2'd2, what);
+        endcase
+        if ((step == 1 || step == 2) && old_dirty) begin
+          expect_data(id, old_sector, what);
+        end
+      end
+
+      // the bad way is now the lowest invalid one, and a FILL replaces it
+      old_tag = tags[bad_way];
+      tags[bad_way] = fresh_tag(tags, bad_way);
+      sectors[bad_way] = random_sector();
+      dirty[bad_way] = logic'(random32());
+      id = send_tracked(OP_FILL, set, tags[bad_way], dirty[bad_way], sectors[bad_way], 0);
+      lookups++;
+      own_id = send_tracked(OP_READ, set, tags[bad_way], 1'b0, random_sector(), 0);
+      way = ways[0];
+      bad_id = send_tracked(OP_READ, set, tags[way], 1'b0, random_sector(), 8);
+      drain(2);
+      expect_lookup(id, 1'b0, bad_way, 1'b0, 1'b0, 1'b0, 24'h0, 2'd2, "FILL of the bad way");
+      expect_lookup(own_id, 1'b1, bad_way, 1'b1, dirty[bad_way], 1'b1, 24'h0, 2'd0, "READ of the refilled bad way");
+      expect_data(own_id, sectors[bad_way], "READ of the refilled bad way");
+      expect_lookup(bad_id, 1'b1, way, 1'b1, dirty[way], 1'b1, 24'h0, 2'd0, "READ of the written way after the refill");
+
+      // every lookup up to the last FILL saw the bad entry, and nothing else went wrong
+      reg_expect(REG_CNT_TAG_UNCORRECTABLE, 32'(lookups), $sformatf("%0d lookups with the bad entry", lookups));
+      reg_expect(REG_CNT_TAG_CORRECTED, 32'h0, "no corrected tag entry");
+      reg_expect(REG_IRQ_STATUS, 32'h1 << IRQ_TAG_UNCORRECTABLE, "TAG_UNCORRECTABLE the only event");
+      check_registers("tag write-back");
+    endtask
+
     function automatic void finish_run();
       $display("cycles %0d, responses %0d, accepted %0d", cycle, response_count, accepted_count);
       if (response_count != accepted_count || expected_queue.size() != 0) begin
@@ -674,6 +897,7 @@ module lopburi_cover_tb;
         else begin
           e = expected_queue.pop_front();
           response_count++;
+          seen_by_id[seen.id] = seen;
           latency = int'(cycle - e.accept_cycle);
           if ((lanes == 2 && latency != LATENCY_TWO_LANES) || latency > LATENCY_LIMIT || latency < 11) begin
             env.fail($sformatf("latency %0d at %0d lanes for %s", latency, lanes, env.describe(e.response)));
@@ -729,6 +953,7 @@ module lopburi_cover_tb;
 
     case (test_name)
       "map_contention": env.test_map_contention();
+      "tag_write_back": env.test_tag_write_back();
       default:          env.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -504,11 +504,12 @@ package lopburi_ref_pkg;
       return t;
     endfunction
 
-    // Written row: fresh check bits from the corrected row, an uncorrectable entry written invalid and all zero
+    // Written row: fresh check bits from the corrected row. An uncorrectable entry is written back as it was read,
+    // read mask included, so it stays uncorrectable until a FILL replaces it.
     function automatic void write_tag_row(logic [5:0] set, tag_row_t t);
       for (int w = 0; w < WAYS; w++) begin
         if (t.status[w] == 2'd2) begin
-          tag_mem[set][w] = tag_encode('0, 1'b0, 1'b0);
+          tag_mem[set][w] = t.raw[w];
         end
         else begin
           tag_mem[set][w] = tag_encode(t.tag[w], t.valid[w], t.dirty[w]);
