@@ -130,6 +130,13 @@ module lopburi_request
     end
   end
 
+  // The slot that cmd_fill is written into while cmd_ready is high holds no command still waiting to issue.
+  always_ff @(posedge clk) begin
+    if (!rst && cmd_ready_q) begin
+      assert (!slot_valid[write_pointer] || (issue && read_pointer == write_pointer));
+    end
+  end
+
   // queue payload
   for (genvar i = 0; i < 2; i++) begin : g_slot
     logic command_clock;
@@ -142,9 +149,11 @@ module lopburi_request
       .gated_clk   (command_clock)
     );
 
+    // The fill slot takes cmd_fill whenever it is next to be written, whether or not a command comes. Its gate then
+    // needs no input port: cmd_valid and the op arrive late and the gate's clones stand all along the strip.
     lopburi_clock_gate u_fill_gate (
       .clk         (clk),
-      .enable      (accept_command && (write_pointer == 1'(i)) && carries_fill(command_in.op)),
+      .enable      (cmd_ready_q && (write_pointer == 1'(i))),
       .test_enable (test_enable),
       .gated_clk   (fill_clock)
     );
