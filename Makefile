@@ -1,8 +1,13 @@
-# lopburi_bank build: synthesis to placement, one checkpoint a stage
+# lopburi_bank build: synthesis to GDS and hand-off views, one checkpoint a stage
 
 DESIGN := lopburi_bank
 LANES ?= 2
 THREADS := 4
+# The stages from the clock tree on take 8 threads: they are most of the run and scale well.
+ROUTE_THREADS := 8
+OPENROAD_LATE := openroad -threads $(ROUTE_THREADS) -no_init -exit
+SIGNOFF_JOBS ?= 8
+PYTHON_EXE ?= python3
 BUILD_DIR ?= build/$(DESIGN)
 export BUILD_DIR
 
@@ -20,7 +25,7 @@ endif
 SETTINGS := flow/settings.tcl
 SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 
-.PHONY: synth floorplan pdn scan global place ci-flow check-floorplan model clean ci FORCE
+.PHONY: synth floorplan pdn scan global place tree cts groute route final gds views power-sources signoff ci-flow check-floorplan model clean ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -29,6 +34,12 @@ pdn: $(B)/3_pdn.odb
 scan: $(B)/4_scan.odb
 global: $(B)/5_1_global.odb
 place: $(B)/5_place.odb
+tree: $(B)/6_1_tree.odb
+cts: $(B)/6_cts.odb
+groute: $(B)/7_groute.odb
+route: $(B)/8_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
 
 # Stages are redone when the content of their inputs changes: each stage depends on a hash of its inputs, and
 # the hash file is rewritten only when the hash differs.
@@ -50,6 +61,16 @@ $(B)/hash/global.sha: $(B)/4_scan.odb FORCE
 	$(call hash,$< flow/global_place.tcl $(SETTINGS) $(SDC))
 $(B)/hash/place.sha: $(B)/5_1_global.odb FORCE
 	$(call hash,$< flow/place.tcl $(SETTINGS) $(SDC))
+$(B)/hash/tree.sha: $(B)/5_place.odb FORCE
+	$(call hash,$< flow/clock_tree.tcl $(SETTINGS) $(SDC))
+$(B)/hash/cts.sha: $(B)/6_1_tree.odb FORCE
+	$(call hash,$< flow/cts.tcl $(SETTINGS) $(SDC))
+$(B)/hash/groute.sha: $(B)/6_cts.odb FORCE
+	$(call hash,$< flow/global_route.tcl $(SETTINGS) $(SDC))
+$(B)/hash/route.sha: $(B)/7_groute.odb FORCE
+	$(call hash,$< flow/detail_route.tcl $(SETTINGS))
+$(B)/hash/final.sha: $(B)/8_route.odb FORCE
+	$(call hash,$< flow/final.tcl $(SETTINGS) $(SDC))
 
 $(B)/1_synth.v: $(B)/hash/synth.sha
 	@mkdir -p $(B)/logs $(B)/reports
@@ -70,6 +91,59 @@ $(B)/5_1_global.odb: $(B)/hash/global.sha
 $(B)/5_place.odb: $(B)/hash/place.sha
 	$(OPENROAD) -log $(B)/logs/5_place.log flow/place.tcl
 
+$(B)/6_1_tree.odb: $(B)/hash/tree.sha
+	$(OPENROAD_LATE) -log $(B)/logs/6_1_tree.log flow/clock_tree.tcl
+
+$(B)/6_cts.odb: $(B)/hash/cts.sha
+	$(OPENROAD_LATE) -log $(B)/logs/6_cts.log flow/cts.tcl
+
+$(B)/7_groute.odb: $(B)/hash/groute.sha
+	$(OPENROAD_LATE) -log $(B)/logs/7_groute.log flow/global_route.tcl
+
+$(B)/8_route.odb: $(B)/hash/route.sha
+	$(OPENROAD_LATE) -log $(B)/logs/8_route.log flow/detail_route.tcl
+
+$(B)/6_final.odb: $(B)/hash/final.sha
+	$(OPENROAD_LATE) -log $(B)/logs/6_final.log flow/final.tcl
+
+# GDS: the routed DEF streamed by the flow's merge utility with the kit's cell layouts. The SRAM macros have
+# no layout in the kit and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+$(B)/klayout.lyt: $(SETTINGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(LAYOUT_LEFS) --reference-dir $(B)
+
+$(B)/6_final.gds: $(B)/6_final.odb $(B)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/6_gds.log 2>&1 || { tail -20 $(B)/logs/6_gds.log; exit 1; }
+
+# Hand-off views: netlist, SPEF and DEF come with the final stage; LEF and one Liberty model a corner, each
+# corner in a session of its own
+views: $(B)/views/$(DESIGN)_SS.lib $(B)/views/$(DESIGN)_TT.lib $(B)/views/$(DESIGN)_FF.lib
+
+$(B)/views/$(DESIGN)_%.lib: $(B)/6_final.odb flow/views.tcl
+	CORNER=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
+
+# Supply entry points for the static IR run, from the power grid
+power-sources: $(B)/3_pdn.odb
+	ODB=$< $(OPENROAD) -log $(B)/logs/power_sources.log scripts/power_sources.tcl
+
+# Sign-off from a clean checkout: the flow to GDS, the views, the whole sign-off run and the project's own checks
+signoff: $(B)/6_final.gds views
+	$(MAKE) power-sources
+	git diff --exit-code signoff/$(DESIGN).power.toml
+	$(MAKE) scan-shift
+	bash scripts/four_state_sim.sh
+	STAGE=start ODB=$(B)/2_floorplan.odb $(OPENROAD) -log $(B)/logs/check_start.log scripts/check_targets.tcl
+	STAGE=final ODB=$(B)/6_final.odb $(OPENROAD) -log $(B)/logs/check_final.log scripts/check_targets.tcl
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+
 # CI: the flow through global placement, its checks in both modes, and the floorplan and scan targets
 ci-flow: $(B)/5_1_global.odb
 	MODE=func ODB=$< $(OPENROAD) -log $(B)/logs/check_func.log flow/check_flow.tcl
@@ -87,12 +161,18 @@ clean:
 
 # CI, the README's test command: model tests, the four-state check, the bench and its mutants by sign-off,
 # the flow through global placement with its checks, and the early sign-off of the placed database
-SIGNOFF_JOBS ?= 8
 
 ci:
 	python3 model/run_tests.py
 	bash scripts/four_state_sim.sh
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 	$(MAKE) ci-flow
 	signoff run signoff/$(DESIGN).toml --early $(B)/5_1_global.odb -j $(SIGNOFF_JOBS)
 	@echo "CI: 5 passed, 0 failed"
+
+# Scan shift simulation of a gate-level netlist, by default the final one
+NETLIST ?= $(B)/6_final.v
+
+.PHONY: scan-shift
+scan-shift:
+	python3 scripts/scan_shift_sim $(NETLIST) --chain-report $(B)/reports/scan_chains.rpt --work $(B)/scan_shift

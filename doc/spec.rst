@@ -709,17 +709,34 @@ item                                                count   size (µm)     area 
 data macro ``fakeram_256x64``                       20      16.72 × 42.0  14,044.8
 tag macro ``fakeram7_64x256``                       1       33.25 × 46.8  1,556.1
 map macro ``fakeram7_256x32``                       1       8.36 × 42.0   351.1
-standard cells, synthesis at LANES = 2 (run P3)     66,955                9,618
-total                                                                     25,570
+standard cells, synthesis of the frozen RTL         67,805                9,706.0
+total                                                                     25,658.0
 ==================================================  ======  ============  ==========
 
 The macro sizes are those of the kit's LEF. Utilisation is counted over the core, so the
-core needs (macro area + cell area) / 0.48, which is 25,570 / 0.48 = 53,271 µm² for run P3. The die is 5:1 and the core sits *m* = 1.08 µm (four rows) inside it
-on every side, so the die height *h* solves (5h - 2m)(h - 2m) = core area. The core
-height is then rounded to whole rows of 0.27 µm and the die width to the 0.054 µm
-site. The flow repeats this at every run from the netlist it reads. For run P3 the die is
-522.45 × 104.49 µm and the core 520.29 × 102.33 µm (53,242 µm², utilisation 48.0%).
-The outline is fixed at RTL freeze, which has not been declared yet.
+core needs (macro area + cell area) / 0.48, which is 25,658 / 0.48 = 53,454 µm². The die
+is 5:1 and the core sits *m* = 1.08 µm (four rows) inside it on every side, so the die
+height *h* solves (5h - 2m)(h - 2m) = core area, which gives h = 104.70 µm. The core
+height, h - 2m = 102.54 µm, is rounded to whole rows of 0.27 µm (380 rows, 102.60 µm) and
+the die width, 5h, to the 0.054 µm site. The flow repeats this at every run from the
+netlist it reads.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1ee0bed, and with it the outline:
+
+=========  ==============  ===============  ==========
+outline    width (µm)      height (µm)      area (µm²)
+=========  ==============  ===============  ==========
+die        523.80          104.76           54,873
+core       521.64          102.60           53,520
+=========  ==============  ===============  ==========
+
+The core is placed at (1.08, 1.08) in the die, and the starting utilisation is 25,658 /
+53,520 = 47.9%. ``scripts/check_floorplan.tcl`` fails a database with any other die or
+core. After the freeze an RTL change needs a reason from a report, a review or a failing
+test, and its commit message cites it.
 
 Arrangement
 -----------
@@ -828,12 +845,40 @@ the address broadcast starts, and the columns and decode block, where it and the
 syndrome trees end. The macros' clock pins are leaves of the same tree as the
 registers.
 
+The tree is built in four steps (``flow/clock_tree.tcl``):
+
+#. A clock gate whose registers spread more than 60 µm along the strip is cloned, so
+   that each copy clocks one stretch. The fill data gates span about 290 µm, and their
+   own trees below the gate would otherwise be deep enough that the tree builder delays
+   every other register to match. The clones share the gate's enable and test enable.
+#. The root buffer (``BUFx16f``) is placed at the centre of the core, and the tree
+   builder works below it with ``BUFx4`` to ``BUFx12``, its wires estimated on M5.
+#. The macros are taken off the clock before the tree is built. Each then gets a
+   ``BUFx4`` of its own beside the nearest register leaf of the ungated tree, driven
+   from that leaf's input, so it sees the registers' latency without loading a leaf.
+#. The branches are trimmed. The tree builder balances the gated branches against the
+   ungated tree only roughly. In the first tree the branches' mean latencies at SS
+   spread from 584 to 705 ps while the registers of one branch lay within a few ps of
+   each other. Each clock gate, ungated leaf and macro buffer therefore gets a chain of
+   ``BUFx2`` at its clock input that brings its mean latency to that of the latest
+   branch, in steps of about 18 ps. That took the registers' latencies at SS from 580 to
+   730 ps down to 707 to 748 ps, for about 2,000 buffers.
+
+The latency itself costs nothing at the ports, because their budgets count from the
+mean clock arrival at the registers. A clock gate's own clock input stays earlier than
+its registers by the gate's delay and its branch, so an enable path loses that much
+against a register-to-register path.
+
 ``pclk`` (5 ns, asynchronous to ``clk``) serves only the APB logic at the west end, so
 its tree stays there.
 
 Integrated clock gates (``ICGx1_ASAP7_75t_L``) sit on every wide pipeline register
 (fill data, DQ and data pipeline, PRE, DEC, VAL, response data) and are enabled by the
-valid of that stage. Their test enable is ``scan_en``, so every gated clock runs during
+valid of that stage. The two fill slots of the issue queue are the exception. The slot
+that is next to be written takes ``cmd_fill`` at every edge while ``cmd_ready`` is high,
+whether a command comes or not, so that its gate's enable comes from registers only.
+With ``cmd_valid`` and the op in the enable, the path from the ports to the gate's clones
+along the strip missed setup by 628 ps after the first clock tree (run R1). Their test enable is ``scan_en``, so every gated clock runs during
 scan shift.
 
 ``pclk`` and ``clk`` meet only at the following crossings. The first flop of every

@@ -43,6 +43,18 @@ proc read_timing_libraries {corner} {
   }
 }
 
+# Both sign-off corners in one session, from the clock tree on: setup is repaired at SS and hold at FF
+proc read_corner_libraries {} {
+  global platform_dir macro_libs
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc set_wire_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
@@ -53,13 +65,15 @@ proc set_wire_parasitics {} {
 
 # Functional constraints as the flow uses them
 # The flow leaves scan_en free and times it from both clocks, so that repair buffers its net and later hold repair
-# sees the shift paths. Sign-off holds it by case analysis in each mode.
+# sees the shift paths. Sign-off holds it by case analysis in each mode. Once the tree is built, its arrival counts
+# from the tree's mean latency like the other inputs, or every scan flop would show a false hold miss of the
+# full insertion delay.
 proc read_flow_constraints {} {
   global design
   read_sdc constraints/$design.func.sdc
   unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock clk [get_ports scan_en]
-  set_input_delay 0 -clock pclk -add_delay [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival pclk] -add_delay [get_ports scan_en]
 }
 
 # Synthesis
@@ -112,7 +126,7 @@ set strap_spacing 0.4
 set cut_pitch 0.114
 
 # Scan
-set scan_chains 20
+set scan_chains 24
 set scan_chain_limit 600
 set scan_twins {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
@@ -129,7 +143,25 @@ set synchroniser_first_stage {*sync_stage1*}
 set place_density 0.60
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* XOR2x*_ASAP7_75t_SL XNOR2x*_ASAP7_75t_SL}
 
+# Clock tree
+# The root buffer stands at the middle of the strip, so that both halves of the tree start from the same point.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+# A clock gate is cloned when its registers spread wider than this along the strip (um).
+set clock_gate_span 60
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+# Branch latencies are trimmed with chains of this buffer, about one step of delay each at SS.
+set trim_buffer BUFx2_ASAP7_75t_L
+set trim_step_ps 18
+set hold_margin 10
+set setup_margin 5
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M1 M2 M8 M9}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set routing_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

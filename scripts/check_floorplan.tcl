@@ -28,6 +28,18 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio} {
   fail "outline [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um is [format %.3f $ratio]:1"
 }
+# The outline was fixed at RTL freeze (see the specification's Floorplan section).
+set frozen_die {0 0 523.80 104.76}
+set frozen_core {1.08 1.08 522.72 103.68}
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach value $found target $frozen {
+    if {abs($value - $target) > 0.0005} {
+      fail "$name [join [lmap v $found {format %.3f $v}]] um is not the frozen [join $frozen]"
+      break
+    }
+  }
+}
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,42 @@
+# Timing repair of lopburi_bank with the clock tree's latencies: setup at SS, hold at FF
+source flow/settings.tcl
+
+read_db $build_dir/6_1_tree.odb
+read_corner_libraries
+set_wire_parasitics
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Repair with the tree's latencies
+# The port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew_before_repair.rpt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Reports, scan_en held low as in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.rpt
+report_clock_min_period > $report_dir/cts_min_period.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} \
+  -digits 1 -scenes SS > $report_dir/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} \
+  -digits 1 -scenes FF > $report_dir/cts_hold_paths.rpt
+set summary [open $report_dir/cts_summary.rpt w]
+puts $summary "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts $summary "total negative setup slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts $summary "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+puts $summary "total negative hold slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
+close $summary
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+
+write_db $build_dir/6_cts.odb

@@ -1,0 +1,49 @@
+# Global routing of lopburi_bank, then repair with the routed wires' parasitics
+source flow/settings.tcl
+
+read_db $build_dir/6_cts.odb
+read_corner_libraries
+set_wire_parasitics
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Capacity
+# M2 loses most tracks to the cells' pins and rails, so it keeps less of its capacity for global routing.
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/groute_congestion.rpt -verbose
+
+# Repair on routed parasitics
+estimate_parasitics -global_routing
+report_checks -path_delay max -format end -group_path_count 50 -scenes SS > $report_dir/groute_before_repair.rpt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
+check_placement -verbose
+global_connect
+
+# Reports, scan_en held low as in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} \
+  -digits 1 -scenes SS > $report_dir/groute_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} \
+  -digits 1 -scenes FF > $report_dir/groute_hold_paths.rpt
+set summary [open $report_dir/groute_summary.rpt w]
+puts $summary "worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts $summary "total negative setup slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts $summary "worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+puts $summary "total negative hold slack [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
+close $summary
+report_clock_skew > $report_dir/groute_skew.rpt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/groute_electrical.rpt
+
+write_db $build_dir/7_groute.odb
