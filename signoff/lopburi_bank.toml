@@ -99,3 +99,31 @@ reason = "The else arm needs PSEL held with PENABLE low after the setup phase, w
 module = "lopburi_erasure_map"
 text = ["end else if (|free_general) begin", "if (insert_urgent) begin"]
 reason = "The update buffer can fill only at LANES = 4. At LANES = 2 no two map reads are in adjacent slots, so every read and every firmware read has a free slot of its own beside it that writes a buffered entry, and the four general entries are never all taken. This leaves out the drop and the push-out of a count entry. An exclusion takes the whole line, so the allocation arm on the drop's line is left out too, although the benches reach it."
+
+# Crossings between clk and pclk (the specification's Clocks and crossings section)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_up_reg", "u_apb.request_toggle_reg", "u_regs.answer_toggle_reg", "u_regs.core_up_reg", "u_regs.irq_status[*]_reg"]
+reason = "request and answer toggles, the two domains' up levels and the IRQ_STATUS levels, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.sync_stage1_reg"]
+reason = "asynchronous core reset into its two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.sync_stage1_reg"]
+reason = "asynchronous APB reset into its two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_data[*]_reg", "u_apb.request_write_reg", "u_apb.request_address[*]_reg"]
+reason = "held request data, sampled by the core at least two clk edges after the synchronised request toggle flips"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.answer_data[*]_reg"]
+reason = "held answer data, sampled by apb_prdata at least two pclk edges after the synchronised answer toggle flips"
