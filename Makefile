@@ -64,9 +64,9 @@ $(B)/hash/place.sha: $(B)/5_1_global.odb FORCE
 $(B)/hash/tree.sha: $(B)/5_place.odb FORCE
 	$(call hash,$< flow/clock_tree.tcl $(SETTINGS) $(SDC))
 $(B)/hash/cts.sha: $(B)/6_1_tree.odb FORCE
-	$(call hash,$< flow/cts.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< flow/cts.tcl flow/hold_delay.tcl $(SETTINGS) $(SDC))
 $(B)/hash/groute.sha: $(B)/6_cts.odb FORCE
-	$(call hash,$< flow/global_route.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< flow/global_route.tcl flow/hold_delay.tcl $(SETTINGS) $(SDC))
 $(B)/hash/route.sha: $(B)/7_groute.odb FORCE
 	$(call hash,$< flow/detail_route.tcl $(SETTINGS))
 $(B)/hash/final.sha: $(B)/8_route.odb FORCE

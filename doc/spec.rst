@@ -864,6 +864,15 @@ The tree is built in four steps (``flow/clock_tree.tcl``):
    branch, in steps of about 18 ps. That took the registers' latencies at SS from 580 to
    730 ps down to 707 to 748 ps, for about 2,000 buffers.
 
+Hold is repaired at FF after the tree and again after global routing. At 5% OCV on a
+tree of about 800 ps at SS, about 8,000 pins missed hold by up to 73 ps after the first
+tree (scan inputs, port inputs, macro write data and address), more than
+``repair_timing`` could take in reasonable time. ``flow/hold_delay.tcl`` therefore puts
+a chain of ``BUFx2`` (about 12 ps at FF and 22 ps at SS a stage) right before each such
+pin, as many stages as the miss needs but never more SS delay than the pin's setup
+slack allows, and ``repair_timing`` mends what is left. The ``HB`` delay cells would
+need fewer stages, but they are below x1 drive, which the late kit update bans.
+
 The latency itself costs nothing at the ports, because their budgets count from the
 mean clock arrival at the registers. A clock gate's own clock input stays earlier than
 its registers by the gate's delay and its branch, so an enable path loses that much

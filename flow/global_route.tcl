@@ -7,6 +7,15 @@ set_wire_parasitics
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
+# scan_en is timed from each clock only into that clock's own registers. The crossing bounds between the clocks
+# would otherwise time it from the one clock into the other's registers, which no mode does.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en changes only in the shift mode, whose clocks run at 10 ns, so its paths get ten core cycles here. The
+# hold check stays at the launch edge. Sign-off holds scan_en by case analysis in func and times it at 10 ns in
+# shift.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -23,7 +32,11 @@ report_checks -path_delay max -format end -group_path_count 50 -scenes SS > $rep
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source flow/hold_delay.tcl
+hold_delay BUFx2_ASAP7_75t_L 12 22 [expr {$hold_margin + 4}] 20 $report_dir
+detailed_placement
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
 check_placement -verbose

@@ -2,11 +2,11 @@
 Runs
 ====
 
-Every run that decided something has a record beside this table. Slacks are at the SS
-corner with 5% OCV on cells and nets, 10% on the macros, 30 ps setup uncertainty, scan
-flops and clock gates in, and ideal clocks (no tree yet). Hold, overflow and DRC are
-empty until a run reaches the clock tree and routing. Cell counts include buffers,
-taps and clock gates, not the 22 macros.
+Every run that decided something has a record beside this table. Setup slacks are at
+the SS corner and hold slacks at FF, with 5% OCV on cells and nets, 10% on the macros,
+30 ps setup and 8 ps hold uncertainty, scan flops and clock gates in. Up to placement
+the clocks are ideal, after it they are propagated through the built tree. Cell counts
+include buffers, taps and clock gates, not the 22 macros or fill.
 
 ====  ==========  ===========  =====  =============  ========  =======  ====  ========  ===  ==========  ======  =====
 run   date        tree         LANES  stage reached  WNS (ps)  TNS      hold  overflow  DRC  cell area   cells   util
@@ -20,6 +20,10 @@ P1    2026-12-20  before RTL   4      placement      +12.4     0        ..    ..
                   commit
 P2    2026-12-20  f79c874      2      placement      -2163.9   -2165.9  ..    ..        ..   11,023      68,245  50.7
 P3    2026-12-20  67d0ba1      2      placement      +19.7     0        ..    ..        ..   11,060      68,545  50.7
+R1    2026-12-20  652dfd4      2      global route,  -563.6    -13,470  -86.4 0         ..   11,753      72,961  52
+                  (RTL), f4cb670      no repair
+                  (flow)
+@R2@
 ====  ==========  ===========  =====  =============  ========  =======  ====  ========  ===  ==========  ======  =====
 
 Records:
@@ -27,6 +31,9 @@ Records:
 * ``s1_s2_first_synthesis.rst`` (S1, S2): the first cell counts and the choice of LANES.
 * ``p1_p2_p3_first_placement.rst`` (P1, P2, P3): the first placements, the unbuffered
   scan enable, and the placed timing at LANES = 2.
+* ``r1_first_clock_tree.rst`` (R1): the first clock trees, the gate clones and branch
+  trim, and the fill slot gates that the RTL then changed.
+@R2REC@
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -73,6 +73,18 @@ pass on it after 15 minutes, and the attempt was stopped. The RTL was changed at
 checks that such a slot never holds a command still waiting to issue. The bench (15 of
 15) and coverage (100% of lines and branches) passed on the change.
 
-Not done in R1: timing repair after the tree, routing and every later stage. The
+To try the later stage scripts, attempt 4's tree was also routed globally with the
+repair commands taken out. It had no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          5770415       1153889           20.00%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 790155 um
+
+and, unrepaired, a worst setup slack of -563.6 ps (the fill slot gates again), a total
+of -13.5 ns, and a worst hold slack of -86.4 ps at FF. Those are the figures of R1 in
+the table. The final stage and the GDS merge ran on that database to test the scripts;
+with no detailed routing there was nothing to extract.
+
+Not done in R1: timing repair after the tree, detailed routing and sign-off. The
 figures above come from ``build/r1`` and the scratch scripts that read it, which are not
 part of the flow.

@@ -1,0 +1,59 @@
+# Hold delay by pin, sourced after the tree: a chain of buffers right before every pin that misses hold
+#
+# repair_timing -hold took over 30 minutes without finishing its first pass on the 12,000 missing pins (most of
+# them scan inputs, macro write data and port inputs), so the bulk is placed here in one pass. Each chain gets
+# enough FF delay for the pin's miss plus the margin, but never more SS delay than the pin's setup slack allows.
+# repair_timing then mends what is left.
+
+# Endpoint slacks from a report in the end format: {pin slack ...}
+proc endpoint_slacks {path_delay scene file} {
+  report_checks -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 -format end \
+    -scenes $scene > $file
+  set slacks {}
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} {
+      dict set slacks $pin $slack
+    }
+  }
+  close $report
+  return $slacks
+}
+
+proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps report_dir} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  set holds [endpoint_slacks min FF $report_dir/hold_delay_min.rpt]
+  set setups [endpoint_slacks max SS $report_dir/hold_delay_max.rpt]
+  set plans {}
+  dict for {name hold} $holds {
+    if {$hold >= 0} continue
+    set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 1e9}]
+    set wanted [expr {int(ceil((-$hold + $margin_ps) / $step_ff_ps))}]
+    set allowed [expr {int(floor(($setup - $setup_reserve_ps) / $step_ss_ps))}]
+    set stages [expr {min($wanted, $allowed)}]
+    if {$stages < 1} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    lappend plans [list [sta::sta_to_db_pin $pin] $stages]
+  }
+  set inserted 0
+  foreach plan $plans {
+    lassign $plan iterm stages
+    set net [$iterm getNet]
+    set location [[$iterm getInst] getLocation]
+    $iterm disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master hold_delay_$inserted]
+      set delay_net [odb::dbNet_create $block hold_delay_net_$inserted]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delay_net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set net $delay_net
+      incr inserted
+    }
+    $iterm connect $net
+  }
+  utl::info FLW 33 "hold delay: [llength $plans] pins, $inserted buffers"
+}
