@@ -6,6 +6,7 @@ THREADS := 4
 # The stages from the clock tree on take 8 threads: they are most of the run and scale well.
 ROUTE_THREADS := 8
 OPENROAD_LATE := openroad -threads $(ROUTE_THREADS) -no_init -exit
+DETAIL_ROUTE_THREADS := 14
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= python3
 BUILD_DIR ?= build/$(DESIGN)
@@ -66,7 +67,7 @@ $(B)/hash/tree.sha: $(B)/5_place.odb FORCE
 $(B)/hash/cts.sha: $(B)/6_1_tree.odb FORCE
 	$(call hash,$< flow/cts.tcl flow/hold_delay.tcl $(SETTINGS) $(SDC))
 $(B)/hash/groute.sha: $(B)/6_cts.odb FORCE
-	$(call hash,$< flow/global_route.tcl flow/hold_delay.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< flow/global_route.tcl $(SETTINGS) $(SDC))
 $(B)/hash/route.sha: $(B)/7_groute.odb FORCE
 	$(call hash,$< flow/detail_route.tcl $(SETTINGS))
 $(B)/hash/final.sha: $(B)/8_route.odb FORCE
@@ -100,8 +101,9 @@ $(B)/6_cts.odb: $(B)/hash/cts.sha
 $(B)/7_groute.odb: $(B)/hash/groute.sha
 	$(OPENROAD_LATE) -log $(B)/logs/7_groute.log flow/global_route.tcl
 
+# Detailed routing is half the run and has the machine to itself, so it takes 14 threads.
 $(B)/8_route.odb: $(B)/hash/route.sha
-	$(OPENROAD_LATE) -log $(B)/logs/8_route.log flow/detail_route.tcl
+	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_route.log flow/detail_route.tcl
 
 $(B)/6_final.odb: $(B)/hash/final.sha
 	$(OPENROAD_LATE) -log $(B)/logs/6_final.log flow/final.tcl

@@ -927,8 +927,10 @@ N = 24 chains. Chain 0 holds the ``pclk``-domain flops. Chains 1 to 23 hold the
 The largest groups are the fill data pipeline (about 3,100, estimate), the data
 pipeline from DQ to RSP (about 2,700), the issue queue (about 1,100) and the decode
 registers (about 1,500). Scan insertion in run P3 found 13,692 flops, 85 of them on
-``pclk``, and with 20 chains put 716 on each ``clk`` chain. The 13,607 ``clk`` flops
-over 23 chains give about 592 a chain, so a shift load at 100 MHz takes about 6 µs.
+``pclk``, and with 20 chains put 716 on each ``clk`` chain. With 24 chains, run R2
+puts 591 or 592 of the 13,607 ``clk`` flops on each, so a shift load at 100 MHz takes
+about 6 µs. ``scripts/scan_shift_sim`` shifted a pattern through all 24 chains of R2's
+placed netlist at the expected lengths and inversions.
 
 The chains are stitched after synthesis by location, chain 1 at the west end to chain
 23 at the east end, in placement order within each chain. In the RTL, ``scan_in`` is
@@ -960,10 +962,11 @@ and a single-cut stack from M9 to M2 is 80.7 Ω. With stacks every *P* along a r
 drop is j·r·P²/8 in the rail plus j·P·80.7 Ω in the stack. Allowing a third of the
 budget (6.3 mV) for the two gives P of at most 15 µm.
 
-We use narrow M9 straps (0.4 µm) in VDD and VSS pairs every 5.4 µm, well inside that
+We use narrow M9 straps (0.4 µm) in VDD and VSS pairs every 4.8 µm, well inside that
 bound, so that every macro has at least one pair over it (the 8.36 µm map included)
-and each stack carries little current. M8 straps (0.8 µm, a pair every 10.8 µm) tie
-the M9 straps together. At 5.4 µm the rail drops 0.3 mV and the stack 1.3 mV.
+and each stack carries little current. Over the macros, where no rail runs, M8 straps
+(0.8 µm, a pair every 5.4 µm) tie the M9 straps together. At 4.8 µm the rail drops
+0.3 mV and the stack 1.2 mV (estimate).
 
 A data macro draws 4.0 mA through 56 VDD stripes on M4, 71 µA each. Three strap pairs
 cross it, so each stack from M9 to M4 (46.3 Ω) carries about 24 µA and drops 1.1 mV,
@@ -980,8 +983,13 @@ left for the M8 and M9 straps and the supply entry  17.3 or more
 limit                                               18.9
 ==================================================  ============
 
-The M8 and M9 share depends on where the supply enters the straps, which the static IR
-run models. That run checks the whole grid.
+The M8 and M9 share depends on where the supply enters the straps. For the static IR
+run we take the chip's supply to land on the M9 straps from bumps on a 50 µm grid for
+each rail, VDD and VSS 25 µm apart along the strip, in two rows 50 µm apart, each bump
+feeding the straps of its net under a 16 µm pad. This is an assumption about the chip's
+bump plan, not a figure from it. ``scripts/power_sources.tcl`` writes those entry
+points into ``signoff/lopburi_bank.power.toml`` from the power grid, and ``make
+signoff`` fails if the committed file differs from the one it writes.
 
 Threshold voltage and kit update
 ================================

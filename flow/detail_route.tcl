@@ -4,8 +4,7 @@ source flow/settings.tcl
 read_db $build_dir/7_groute.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log -droute_end_iter 64 \
+  -verbose 1
 
 write_db $build_dir/8_route.odb

@@ -32,10 +32,7 @@ report_checks -path_delay max -format end -group_path_count 50 -scenes SS > $rep
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-source flow/hold_delay.tcl
-hold_delay BUFx2_ASAP7_75t_L 12 22 [expr {$hold_margin + 4}] 20 $report_dir
-detailed_placement
-estimate_parasitics -global_routing
+# The delay chains of the clock tree stage took the bulk of hold, so repair takes what routing moved.
 repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt

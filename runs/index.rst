@@ -23,7 +23,7 @@ P3    2026-12-20  67d0ba1      2      placement      +19.7     0        ..    ..
 R1    2026-12-20  652dfd4      2      global route,  -563.6    -13,470  -86.4 0         ..   11,753      72,961  52
                   (RTL), f4cb670      no repair
                   (flow)
-@R2@
+R2    2026-12-20  1ee0bed      2      global route   -49.8     -3,391   -5.1  0         ..   ..          104,530 55.8
 ====  ==========  ===========  =====  =============  ========  =======  ====  ========  ===  ==========  ======  =====
 
 Records:
@@ -33,7 +33,8 @@ Records:
   scan enable, and the placed timing at LANES = 2.
 * ``r1_first_clock_tree.rst`` (R1): the first clock trees, the gate clones and branch
   trim, and the fill slot gates that the RTL then changed.
-@R2REC@
+* ``r2_first_routed_run.rst`` (R2): the frozen RTL through the clock tree, hold by delay
+  chains, and global routing.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -9,50 +9,60 @@ the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED p
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 The design is built with two decode lanes (LANES = 2).
 
-![Placement of the bank (run P3)](runs/p3_place_lanes2.png)
+![Placement after the clock tree and hold repair (run R2)](runs/r2_cts.png)
 
-Placement of run P3 (commit 67d0ba1): macros grey, request pipeline blue, data columns
-green, check columns light green, decode red, erasure map purple, APB brown.
+Run R2 after the clock tree stage (RTL 1ee0bed): macros grey, request pipeline blue, data
+columns green, check columns light green, decode red, erasure map purple, APB brown,
+clock and repair buffers light grey.
 
-**The bank is not signed off.** It has been taken through placement only. The clock
-tree, routing, GDS, the full sign-off run and the late-update ECO have not been done.
+**The bank is not signed off.** Run R2 of the frozen RTL has been taken through global
+routing, and its detailed routing, GDS and the whole sign-off run were not finished when
+this was written. The late-update ECO has not been started.
+
+The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
+104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
+Floorplan). After the freeze an RTL change needs a reason from a report, a review or a
+failing test, cited in its commit message.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +19.7 ps after placement, ideal clocks | P3, 67d0ba1 |
-| hold at FF | slack >= 0 | not run yet | |
-| APB clock, asynchronous | 5 ns, crossings bounded | 909 ps max delay, hold cut; early sign-off passes | CI, 67d0ba1 |
-| scan shift | 10 ns | constrained; not timed after placement | |
-| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | in the SDC; worst port path +19.7 ps | P3 |
-| SLVT share | at most 32% of cells | 0% (no timing repair yet) | P3 |
-| hit latency | at most 12 cycles | 12 cycles on every bench run | bench, ebf308e |
-| read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | bench, ebf308e |
-| starting utilisation | 48% | 48.0% at floorplan, 50.7% placed | P3 |
-| static IR drop | 3% per rail | not run yet | |
-| size | about 50,000 cells, 22 macros | 66,955 synthesised, 68,545 placed, 22 macros | P3 |
-| scan chains | about 600 flops each | 716 (open) | P3 |
-| mutants | 85% and 70% | 30 of 30 and 20 of 20 | bench, ebf308e |
-
-The planned size is corrected in the specification. The count at LANES = 4 was 73,753,
-so LANES = 2 is nearest the plan ([runs/s1_s2_first_synthesis.rst](runs/s1_s2_first_synthesis.rst)).
+| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | -49.8 ps after global routing (tag compare to LKP); +0.3 ps placed with ideal clocks | R2 |
+| hold at FF | slack >= 0 | -5.1 ps after global routing | R2 |
+| APB clock, asynchronous | 5 ns, crossings bounded | 909 ps max delay between the clocks, hold cut; crossings listed, 7 of 7 pass | R2 placed database |
+| scan shift | 10 ns | chains shift in simulation; not yet timed after routing | R2 placed netlist |
+| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | in the SDC against the tree's mean arrival; not yet judged after routing | |
+| SLVT share | at most 32% of cells | 0.18% (183 of 104,530 cells) after global routing | R2 |
+| hit latency | at most 12 cycles | 12 cycles on every bench run | bench, 1ee0bed |
+| read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | bench, 1ee0bed |
+| starting utilisation | 48% | 47.9% at floorplan, 50.6% placed, 55.8% after global routing | R2 |
+| static IR drop | 3% per rail | not yet run | |
+| size | about 50,000 cells, 22 macros | 67,783 synthesised (sign-off's size check passes), 69,380 placed, 104,530 after global routing with the clock tree and hold buffers | R2 |
+| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R2 |
+| coverage | 90% of lines and branches | 100% and 100% (main bench alone 99.6% and 99.4%) | 1ee0bed |
+| mutants | 26 of 30 and 14 of 20 | both items pass | 1ee0bed |
+| equivalence, structure, gate-level bench | pass | pass on the netlist after the clock tree | R2 |
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulation, bench and mutants by sign-off, the flow through global placement with its floorplan and scan checks, and the early sign-off |
-| `make place` | synthesis, floorplan, power grid, scan, placement, each with a checkpoint in `build/lopburi_bank/` |
+| `make ci` | the test command: model tests, four-state simulation, bench, coverage and mutants by sign-off, the flow through global placement with its floorplan and scan checks, and the early sign-off |
+| `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
+| `make views` | hand-off views: abstract LEF and a Liberty model for SS, TT and FF (netlist, DEF and SPEF come with the final stage) |
+| `make signoff` | the flow to GDS and the views, then the project's own checks and the whole `signoff run` |
+| `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make model` | the Murphi model checks (Debian package rumur; outside CI) |
-| `signoff run signoff/lopburi_bank.toml` | the project's sign-off |
 
-A stage is rebuilt when the content of its inputs changes.
+A stage is rebuilt when the content of its inputs changes. `make ci` took 27 minutes
+from a clean clone with `SIGNOFF_JOBS=5`, over the 20 minutes aimed at, mostly in the
+mutants check and global placement.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
-in `$FLOW_HOME` (used in place), Verilator 5, Icarus Verilog, Python 3, KLayout (for the
-layout picture) and rumur (for `make model`).
+in `$FLOW_HOME` (used in place, with its GDS merge and KLayout technology utilities),
+Verilator 5, Icarus Verilog, Python 3, KLayout and rumur (for `make model`).
 
 ## Own checks
 
@@ -62,7 +72,9 @@ on a bad input:
 | check | bad input and what it printed |
 |---|---|
 | `flow/check_flow.tcl` (names, unconstrained endpoints, macros, supplies) | an SDC line naming `no_such_port`: `FAIL constraints: [WARNING STA-0366] port 'no_such_port' not found`, exit 1 |
-| `scripts/check_floorplan.tcl` (utilisation, keep-outs, pin sides, orientation, chains, layers) | column 5 flipped to MX: `column 5 is in MX`, exit 1 |
+| `scripts/check_floorplan.tcl` (frozen outline, utilisation, keep-outs, pin sides, orientation, chains, layers) | column 5 flipped to MX: `column 5 is in MX`; a die widened to 706 µm: `FAIL die 0.000 0.000 706.050 141.062 um is not the frozen 0 0 523.80 104.76`, exit 1 |
+| `scripts/check_targets.tcl` (SLVT share at most 32%, start utilisation 48%) | the placed database given as the start: `FAIL start utilisation 50.33% is not 48.0% within 0.5`, exit 1 |
+| `scripts/scan_shift_sim` (every chain shifts at its length and parity, scan enable reaches every scan flop and gate, macros idle) | one chain link cut: `trace reaches an unconnected pin after 416 flops`; two flops swapped: `order departs from the report at flop 100`; an `SE` pin tied low and a macro enable on `scan_en`: three failures, exit 1 |
 | `scripts/four_state_sim.sh` | `--broken-model tag` or `map` (read data unknown): `four_state_sim: FAIL` |
 | `model/run_tests.py` | 45 deliberately broken copies of the model, each failing at least one test |
 
@@ -70,28 +82,31 @@ on a bad input:
 
 | path | contents |
 |---|---|
-| `doc/spec.rst` | specification: code, pipeline, map policy, resets, floorplan, clocks, scan, power |
+| `doc/spec.rst` | specification: code, pipeline, map policy, resets, floorplan, clocks, scan, power, RTL freeze |
 | `doc/interface.rst` | ports, formats, registers, timing and every collision outcome |
 | `doc/design_review.rst` | the review findings, their fixes and what covers each |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking bench, reference, error-injection package and macro models |
+| `tb/` | the self-checking bench, a review-case bench and a coverage bench, the reference, error-injection package and macro models |
 | `model/` | Python reference model with tests, Murphi models |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | four-state simulation, floorplan and scan check, layout picture |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `scripts/` | own checks, supply entry points for the IR run, layout pictures |
+| `signoff/` | sign-off configuration, locked limits, supply entry points, open items |
 | `runs/` | table of runs and their records |
 
 ## Open items
 
-These stand in `signoff/pending` or are not yet run:
+These stand in `signoff/pending` with their figures, or are not done yet:
 
-- Scan chains hold 716 flops against the target of about 600. N = 20 was fixed before
-  synthesis found 13,700 flops.
-- Clock tree, hold, routing, GDS, IR drop, DRC, LVS and the full sign-off run.
-- Coverage starts at RTL freeze, which has not been declared.
+- Setup misses on the tag compare to LKP (-49.8 ps after global routing), and hold
+  -5.1 ps, to be judged after routing.
 - `make model` fails on the erasure-map model: a read in PRE can keep a count that a mark
-  change evicts from the update buffer at the same edge. Decoding is not affected; the
-  RTL or the specification has to settle the case (see `model/README.rst`).
+  change pushes out of the update buffer at the same edge. Decoding is not affected. At
+  LANES = 2 the buffer was never seen to fill, so the case was not reached by any bench.
 - Half the decode unit is placed west of its central block (review finding 8).
-- The late kit update and its ECO.
+- Hold takes about 30,000 delay buffers, a third of the cells, because 5% OCV acts on a
+  clock tree of about 800 ps. A shorter tree (fewer trim stages, stronger gates) would
+  need fewer.
+- The late kit update and its ECO have not been started.
+- LANES = 4 is not run by sign-off, and its update buffer can drop a mark (specification,
+  section Writes and drops).
