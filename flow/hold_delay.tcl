@@ -34,8 +34,10 @@ proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps re
     set stages [expr {min($wanted, $allowed)}]
     if {$stages < 1} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    lappend plans [list [sta::sta_to_db_pin $pin] $stages]
+    if {[llength $pin] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    lappend plans [list $iterm $stages]
   }
   set inserted 0
   foreach plan $plans {
