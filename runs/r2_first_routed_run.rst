@@ -54,19 +54,21 @@ global routing, all on one thread. A crash in ``hold_delay`` after global routin
 (``invalid command name "NULL"``, after 20 minutes of setup repair that were lost with
 it) made that stage rely on ``repair_timing -hold`` alone.
 
-Detailed routing started at 09:27 on 14 threads and was still running when this was
-written. Its first pass left 36,690 violations::
+Detailed routing started at 09:27 on 14 threads. Its first pass left 36,690
+violations::
 
     Completing 100% with 26626 violations.
     [INFO DRT-0199]   Number of violations = 36690.
     [INFO DRT-0195] Start 1st optimization iteration.
 
-Each tenth of a pass took about five minutes, and the router held 40 GB, most of the
-machine's 48 GB. The count is high for a design with no overflow at global routing and
+Each tenth of the first pass took about five minutes and of the second about ten, and
+the router held 40 to 42 GB, most of the machine's 48 GB. The second pass stood at
+29,306 violations 40% of the way through, at 10:51, when the run was stopped because it
+could not end within the session. The count is high for a design with no overflow at global routing and
 26.8% average use, and the likely cause is the 30,000 hold buffers, placed at their pins
 beside scan flops and macro pins, which crowd M1 and M2 pin access. The next run should
 first take the hold chains down (the shallower tree above), and route on 8 threads to
 halve the memory.
 
-Not done in R2 when this record was written: the end of detailed routing, the final
-stage, the GDS and the whole sign-off run.
+Not done in R2: the end of detailed routing, the final stage, the GDS and the whole
+sign-off run.

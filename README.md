@@ -16,9 +16,9 @@ columns green, check columns light green, decode red, erasure map purple, APB br
 clock and repair buffers light grey.
 
 **The bank is not signed off.** Run R2 of the frozen RTL has been taken through global
-routing. Its detailed routing was still in its second pass, with 36,690 violations after
-the first, when this was written, so there is no GDS and no whole sign-off run yet
-(runs/r2_first_routed_run.rst). The late-update ECO has not been started.
+routing. Its detailed routing left 36,690 violations after the first pass and was stopped
+in the second, which was too slow to end within the session, so there is no GDS and no
+whole sign-off run yet (runs/r2_first_routed_run.rst). The late-update ECO has not been started.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
