@@ -6,7 +6,7 @@ THREADS := 4
 # The stages from the clock tree on take 8 threads: they are most of the run and scale well.
 ROUTE_THREADS := 8
 OPENROAD_LATE := openroad -threads $(ROUTE_THREADS) -no_init -exit
-DETAIL_ROUTE_THREADS := 14
+DETAIL_ROUTE_THREADS := 12
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= python3
 BUILD_DIR ?= build/$(DESIGN)
@@ -24,6 +24,7 @@ RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 endif
 
 SETTINGS := flow/settings.tcl
+LATE_SETTINGS := flow/late_settings.tcl
 SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 
 .PHONY: synth floorplan pdn scan global place tree cts groute route final gds views power-sources signoff ci-flow check-floorplan model clean ci FORCE
@@ -63,15 +64,15 @@ $(B)/hash/global.sha: $(B)/4_scan.odb FORCE
 $(B)/hash/place.sha: $(B)/5_1_global.odb FORCE
 	$(call hash,$< flow/place.tcl $(SETTINGS) $(SDC))
 $(B)/hash/tree.sha: $(B)/5_place.odb FORCE
-	$(call hash,$< flow/clock_tree.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< flow/clock_tree.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 $(B)/hash/cts.sha: $(B)/6_1_tree.odb FORCE
-	$(call hash,$< flow/cts.tcl flow/hold_delay.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< flow/cts.tcl flow/hold_delay.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 $(B)/hash/groute.sha: $(B)/6_cts.odb FORCE
-	$(call hash,$< flow/global_route.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< flow/global_route.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 $(B)/hash/route.sha: $(B)/7_groute.odb FORCE
-	$(call hash,$< flow/detail_route.tcl $(SETTINGS))
+	$(call hash,$< flow/detail_route.tcl $(SETTINGS) $(LATE_SETTINGS))
 $(B)/hash/final.sha: $(B)/8_route.odb FORCE
-	$(call hash,$< flow/final.tcl $(SETTINGS) $(SDC))
+	$(call hash,$< flow/final.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 
 $(B)/1_synth.v: $(B)/hash/synth.sha
 	@mkdir -p $(B)/logs $(B)/reports
@@ -101,7 +102,7 @@ $(B)/6_cts.odb: $(B)/hash/cts.sha
 $(B)/7_groute.odb: $(B)/hash/groute.sha
 	$(OPENROAD_LATE) -log $(B)/logs/7_groute.log flow/global_route.tcl
 
-# Detailed routing is half the run and has the machine to itself, so it takes 14 threads.
+# Detailed routing is half the run and has the machine nearly to itself: 12 threads, since at 14 it held 42 GB of 48.
 $(B)/8_route.odb: $(B)/hash/route.sha
 	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_route.log flow/detail_route.tcl
 

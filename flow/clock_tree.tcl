@@ -1,5 +1,6 @@
 # Clock tree of lopburi_bank: clock gate clones, the root buffer, the tree and the macros' clock pins
 source flow/settings.tcl
+source flow/late_settings.tcl
 
 read_db $build_dir/5_place.odb
 read_corner_libraries
@@ -100,12 +101,19 @@ $root setPlacementStatus PLACED
 # Tree
 # Clock wires are estimated on M5, the middle of the clock layers, instead of the kit's generic clock RC.
 set_wire_rc -clock -layer $clock_wire_layer
+# The builder counts each clock gate's own tree as insertion delay and builds the gates a tree apart from the
+# registers'. With -no_insertion_delay the gates became sinks beside the registers under the same leaves, and a
+# trim chain at such a leaf then delayed the gates' branches twice: in run R3, 6,469 data pins missed hold at FF
+# by up to 152 ps, against 2,435 by up to 57 ps with the builder's split.
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load
 
 # Macros on the register tree
-# Each macro clock pin gets a buffer of its own beside the nearest register leaf of the ungated tree, driven from
-# that leaf's input. The macro then sees the leaf's latency without loading the leaf's registers.
+# Each macro clock pin gets a buffer of its own beside the nearest register leaf of the ungated tree. It is driven
+# from some levels above that leaf, never above the root buffer, so that it starts early enough for the advance
+# that the trim below gives the macros, without loading the leaf's registers. In run R3 one level left 17 of 22
+# macros later than their target; two left 6, but the longer wire from the higher net to the buffer took back
+# the gain, and 3,044 data pins missed hold against 2,435.
 proc on_root_tree {inst root_net} {
   while {1} {
     set input_net [[$inst findITerm A] getNet]
@@ -158,10 +166,18 @@ foreach {iterm old_net} $macro_clock_pins {
       set best_distance $distance
     }
   }
+  set tap_net [[$best findITerm A] getNet]
+  for {set level 0} {$level < $macro_tap_levels} {incr level} {
+    set parent [$tap_net getFirstOutput]
+    if {$parent eq "NULL" || $tap_net eq $root_net || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      break
+    }
+    set tap_net [[[$parent getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer_master clock_macro_$index]
   set buffer_net [odb::dbNet_create $block clock_macro_net_$index]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
   $buffer setLocation {*}[$best getLocation]
@@ -176,7 +192,9 @@ close $report
 # The tree builder balances the 300 gated branches against the ungated tree only roughly: at SS the branches'
 # mean latencies spread over about 120 ps while the registers within a branch lie within a few ps. Each branch,
 # ungated leaf and macro buffer is therefore delayed by a chain of buffers at its input, so that its mean latency
-# comes to that of the latest one.
+# comes to that of the latest one. The macros are brought to that latency less an advance: their inputs need 50 ps
+# of hold by their timing views, which would otherwise take a delay chain at each of about 1,700 macro inputs.
+# In run R3 the macro inputs kept 63 ps of setup slack at worst after this tree, before any repair.
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
@@ -185,7 +203,11 @@ estimate_parasitics -placement
 proc branch_head {iterm} {
   set net [$iterm getNet]
   while {1} {
-    set driver [[$net getFirstOutput] getInst]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      return ""
+    }
+    set driver [$output getInst]
     set master_name [[$driver getMaster] getName]
     if {[string match ICG* $master_name] || [string match clock_macro_* [$driver getName]]} {
       return $driver
@@ -201,11 +223,19 @@ proc branch_head {iterm} {
   }
 }
 set arrivals [::clock_arrival::latencies]
+set headless {}
 foreach {pin corners} [dict get $arrivals clk] {
   set iterm [sta::sta_to_db_pin $pin]
-  set head [branch_head $iterm]
-  if {$head eq ""} continue
+  set head [expr {$iterm eq "NULL" ? "" : [branch_head $iterm]}]
+  if {$head eq ""} {
+    lappend headless [get_full_name $pin]
+    continue
+  }
   dict lappend branch_latency $head [dict get $corners SS]
+}
+if {[llength $headless]} {
+  utl::warn FLW 34 "[llength $headless] clock pins below no gate, leaf or macro buffer are not trimmed:\
+    [lrange $headless 0 9]"
 }
 set latest 0.0
 foreach head [dict keys $branch_latency] {
@@ -217,8 +247,16 @@ foreach head [dict keys $branch_latency] {
 set trim_master [[ord::get_db] findMaster $trim_buffer]
 set trimmed 0
 set inserted 0
+set late_macros 0
 dict for {head mean} $branch_mean {
-  set stages [expr {int(round(($latest - $mean) * 1e12 / $trim_step_ps))}]
+  set target [expr {$latest * 1e12}]
+  if {[string match clock_macro_* [$head getName]]} {
+    set target [expr {$target - $macro_clock_advance_ps}]
+    if {$mean * 1e12 > $target + $trim_step_ps / 2.0} {
+      incr late_macros
+    }
+  }
+  set stages [expr {int(round(($target - $mean * 1e12) / $trim_step_ps))}]
   if {$stages < 1} continue
   set input [expr {[string match ICG* [[$head getMaster] getName]] ? [$head findITerm CLK] : [$head findITerm A]}]
   set net [$input getNet]
@@ -238,7 +276,7 @@ dict for {head mean} $branch_mean {
   incr trimmed
 }
 utl::info FLW 32 "[dict size $branch_mean] branches, latest mean [format %.1f [expr {$latest * 1e12}]] ps at SS,\
-  $trimmed trimmed with $inserted buffers"
+  $trimmed trimmed with $inserted buffers, $late_macros macro clocks later than their target"
 detailed_placement
 
 write_db $build_dir/6_1_tree.odb

@@ -1,5 +1,6 @@
 # Timing repair of lopburi_bank with the clock tree's latencies: setup at SS, hold at FF
 source flow/settings.tcl
+source flow/late_settings.tcl
 
 read_db $build_dir/6_1_tree.odb
 read_corner_libraries

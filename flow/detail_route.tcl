@@ -1,10 +1,17 @@
 # Detailed routing of lopburi_bank
 source flow/settings.tcl
+source flow/late_settings.tcl
 
 read_db $build_dir/7_groute.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log -droute_end_iter 64 \
-  -verbose 1
+# The router stops after a fixed number of passes, so that the stage always writes its database. Whatever is left
+# then stands in the report and goes to the repair stage on the routed database.
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
+  -droute_end_iter $route_passes -drc_report_iter_step 4 -verbose 1
+
+# The kit's technology LEF holds no antenna rules, so this check has nothing to measure against; it is run so
+# that a kit with rules reports here.
+check_antennas -report_file $report_dir/route_antennas.rpt
 
 write_db $build_dir/8_route.odb

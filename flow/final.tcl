@@ -1,5 +1,6 @@
 # Final database of lopburi_bank: fill, netlist, extraction and reports at SS, TT and FF
 source flow/settings.tcl
+source flow/late_settings.tcl
 
 read_db $build_dir/8_route.odb
 

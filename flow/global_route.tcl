@@ -1,5 +1,6 @@
 # Global routing of lopburi_bank, then repair with the routed wires' parasitics
 source flow/settings.tcl
+source flow/late_settings.tcl
 
 read_db $build_dir/6_cts.odb
 read_corner_libraries

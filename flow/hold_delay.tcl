@@ -1,4 +1,5 @@
-# Hold delay by pin, sourced after the tree: a chain of buffers right before every pin that misses hold
+# Hold delay by pin, sourced after the tree: a chain of buffers right before every pin that misses hold, shared
+# where every load of a net misses
 #
 # repair_timing -hold took over 30 minutes without finishing its first pass on the 12,000 missing pins (most of
 # them scan inputs, macro write data and port inputs), so the bulk is placed here in one pass. Each chain gets
@@ -40,6 +41,51 @@ proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps re
     lappend plans [list $iterm $stages]
   }
   set inserted 0
+  # A net whose every load misses hold (a port input that feeds two slots, say) takes the chain that all of them
+  # need once, at its driver's side; each load then gets only what it needs beyond that.
+  set by_net {}
+  foreach plan $plans {
+    dict lappend by_net [[lindex $plan 0] getNet] $plan
+  }
+  set plans {}
+  set shared_nets 0
+  dict for {net net_plans} $by_net {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $net_plans] < 2 || [llength $loads] != [llength $net_plans] || [llength [$net getBTerms]] > 0} {
+      lappend plans {*}$net_plans
+      continue
+    }
+    set shared [tcl::mathfunc::min {*}[lmap plan $net_plans {lindex $plan 1}]]
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+      $iterm disconnect
+    }
+    set location [list [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
+    for {set stage 0} {$stage < $shared} {incr stage} {
+      set buffer [odb::dbInst_create $block $master hold_delay_$inserted]
+      set delay_net [odb::dbNet_create $block hold_delay_net_$inserted]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delay_net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set net $delay_net
+      incr inserted
+    }
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    foreach plan $net_plans {
+      lassign $plan iterm stages
+      if {$stages > $shared} {
+        lappend plans [list $iterm [expr {$stages - $shared}]]
+      }
+    }
+    incr shared_nets
+  }
   foreach plan $plans {
     lassign $plan iterm stages
     set net [$iterm getNet]
@@ -57,5 +103,6 @@ proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps re
     }
     $iterm connect $net
   }
-  utl::info FLW 33 "hold delay: [llength $plans] pins, $inserted buffers"
+  utl::info FLW 33 "hold delay: $shared_nets nets with a shared chain, [llength $plans] pins with a chain of their\
+    own, $inserted buffers"
 }

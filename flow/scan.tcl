@@ -31,6 +31,15 @@ foreach clock {clk pclk} {
   }
 }
 
+# Clock gate of every flop: the gate whose output clocks it, or none
+set gate_of {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach sink [clock_sinks [[$inst findITerm GCLK] getNet]] {
+    dict set gate_of [$sink getName] [$inst getName]
+  }
+}
+
 # Scan twins
 # The twin has two pins more than the flop, which swapMaster refuses, so each flop is rebuilt under its own name.
 proc take_twin {inst master} {
@@ -95,10 +104,36 @@ proc snake {flops strip eastward} {
   }
   return $order
 }
+# A shift path between registers of two clock gates spans their branches of the clock tree, which differ in delay
+# and carry the on-chip variation, and so needs hold delay. The flops of one gate (or of none) therefore follow
+# each other in the chain: the groups keep the order of their mean place on the route above, and each group
+# keeps that route's order inside it.
 proc chain_order {flops strip} {
+  global gate_of
   set by_y [lsort -command {apply {{a b} {expr {[lindex [location $a] 1] - [lindex [location $b] 1]}}}} $flops]
   set half [expr {[llength $by_y] / 2}]
-  return [concat [snake [lrange $by_y $half end] $strip 1] [snake [lrange $by_y 0 [expr {$half - 1}]] $strip 0]]
+  set route [concat [snake [lrange $by_y $half end] $strip 1] [snake [lrange $by_y 0 [expr {$half - 1}]] $strip 0]]
+  set groups {}
+  set index 0
+  foreach inst $route {
+    set name [$inst getName]
+    set gate [expr {[dict exists $gate_of $name] ? [dict get $gate_of $name] : ""}]
+    dict lappend groups $gate [list $index $inst]
+    incr index
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend keyed [list [expr {double($sum) / [llength $members]}] [lmap member $members {lindex $member 1}]]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $keyed] {
+    lappend order {*}[lindex $group 1]
+  }
+  return $order
 }
 
 set strip [expr {round(5.0 * $dbu)}]

@@ -143,25 +143,7 @@ set synchroniser_first_stage {*sync_stage1*}
 set place_density 0.60
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* XOR2x*_ASAP7_75t_SL XNOR2x*_ASAP7_75t_SL}
 
-# Clock tree
-# The root buffer stands at the middle of the strip, so that both halves of the tree start from the same point.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_wire_layer M5
-# A clock gate is cloned when its registers spread wider than this along the strip (um).
-set clock_gate_span 60
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-# Branch latencies are trimmed with chains of this buffer, about one step of delay each at SS.
-set trim_buffer BUFx2_ASAP7_75t_L
-set trim_step_ps 18
-set hold_margin 10
-set setup_margin 5
-
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M1 M2 M8 M9}
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-set rcx_rules $platform_dir/rcx_patterns.rules
-set routing_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
