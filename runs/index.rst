@@ -8,23 +8,27 @@ the SS corner and hold slacks at FF, with 5% OCV on cells and nets, 10% on the m
 the clocks are ideal, after it they are propagated through the built tree. Cell counts
 include buffers, taps and clock gates, not the 22 macros or fill.
 
-====  ==========  ===========  =====  =============  ========  =======  ====  ========  ===  ==========  ======  =====
-run   date        tree         LANES  stage reached  WNS (ps)  TNS      hold  overflow  DRC  cell area   cells   util
-                                                               (ps)                          (um2)               (%)
-====  ==========  ===========  =====  =============  ========  =======  ====  ========  ===  ==========  ======  =====
-S1    2026-12-19  before RTL   4      synthesis      ..        ..       ..    ..        ..   10,505      73,753  ..
+====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
+run   date        tree             LANES  stage reached  WNS (ps)  TNS      hold    overflow  DRC      cell area   cells     util
+                                                                   (ps)                                (um2)                 (%)
+====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
+S1    2026-12-19  before RTL       4      synthesis      ..        ..       ..      ..        ..       10,505      73,753    ..
                   commit
-S2    2026-12-19  before RTL   2      synthesis      ..        ..       ..    ..        ..   9,560       66,744  ..
+S2    2026-12-19  before RTL       2      synthesis      ..        ..       ..      ..        ..       9,560       66,744    ..
                   commit
-P1    2026-12-20  before RTL   4      placement      +12.4     0        ..    ..        ..   11,855      74,891  50.6
+P1    2026-12-20  before RTL       4      placement      +12.4     0        ..      ..        ..       11,855      74,891    50.6
                   commit
-P2    2026-12-20  f79c874      2      placement      -2163.9   -2165.9  ..    ..        ..   11,023      68,245  50.7
-P3    2026-12-20  67d0ba1      2      placement      +19.7     0        ..    ..        ..   11,060      68,545  50.7
-R1    2026-12-20  652dfd4      2      global route,  -563.6    -13,470  -86.4 0         ..   11,753      72,961  52
-                  (RTL), f4cb670      no repair
+P2    2026-12-20  f79c874          2      placement      -2163.9   -2165.9  ..      ..        ..       11,023      68,245    50.7
+P3    2026-12-20  67d0ba1          2      placement      +19.7     0        ..      ..        ..       11,060      68,545    50.7
+R1    2026-12-20  652dfd4          2      global route,  -563.6    -13,470  -86.4   0         ..       11,753      72,961    52
+                  (RTL), f4cb670          no repair
                   (flow)
-R2    2026-12-20  1ee0bed      2      global route   -49.8     -3,391   -5.1  0         ..   ..          104,530 55.8
-====  ==========  ===========  =====  =============  ========  =======  ====  ========  ===  ==========  ======  =====
+R2    2026-12-20  1ee0bed          2      global route   -49.8     -3,391   -5.1    0         ..       ..          104,530   55.8
+R3    2026-12-20  1ee0bed          2      first routing  -50.7     -1,718   -0.2    0         32,535   ..          84,579    53.0
+                  (RTL), ddb30a5          pass (slack
+                  (flow)                  at global
+                                          route)
+====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
 
@@ -35,6 +39,9 @@ Records:
   trim, and the fill slot gates that the RTL then changed.
 * ``r2_first_routed_run.rst`` (R2): the frozen RTL through the clock tree, hold by delay
   chains, and global routing.
+* ``r3_tree_hold_and_first_pass.rst`` (R3): scan chains by clock gate, shared hold chains
+  and the macro clock advance (hold buffers from 29,275 to 10,048), and the first routing
+  pass, whose violations led to the new power grid.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL
