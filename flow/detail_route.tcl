@@ -8,7 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The router stops after a fixed number of passes, so that the stage always writes its database. Whatever is left
 # then stands in the report and goes to the repair stage on the routed database. The first pass of run R3 took
 # 55 minutes on 12 threads and left 32,535 violations, most of them on M2 and M3, and R2's second pass was slower
-# than its first, so this stage writes its database after the first pass.
+# than its first. The router's last pass is numbered from 0 and the option takes no 0, so this stage writes its
+# database after two passes (run R4: the router began its second pass at -droute_end_iter 1).
 set first_route_passes 1
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $report_dir/route_maze.log \
   -droute_end_iter $first_route_passes -verbose 1

@@ -1,4 +1,4 @@
-# Power grid of lopburi_bank: M1 and M2 rails, M5, M6, M8 and M9 straps, via stacks to the rails and the macros
+# Power grid of lopburi_bank: M1 and M2 rails, M8 and M9 straps, via stacks to the rails and the macros
 source flow/settings.tcl
 
 read_db $build_dir/2_floorplan.odb
@@ -27,24 +27,14 @@ set pair_half [expr {$strap_width_m9 + $strap_spacing / 2.0}]
 set offset_m9 [expr {fmod([lindex $channel_centres 0] - $pair_half - $core_left, $strap_pitch_m9)}]
 
 # Rails and straps
-# The rails reach M9 through narrow M5 and M6 straps. Stacks from the rails straight to M9 stood at every rail
-# under every M9 strap, 0.4 um wide on each of M3 to M7, and closed those columns to pin access and to a quarter of
-# the horizontal tracks. Stacks from the rails now end on M5 straps of 0.12 um, and M6 meets M9 only where the two
-# cross.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_width_m5 -spacing $strap_spacing_m5 -pitch $strap_pitch_m5 \
-  -offset $strap_offset_m5
-add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing $strap_spacing_m6 -pitch $strap_pitch_m6 \
-  -offset $strap_offset_m6
 add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -spacing $strap_spacing -pitch $strap_pitch_m9 \
   -offset $offset_m9
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default cut arrays on V6 to V8 break the kit's via spacing, so every stack takes the V8 pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
 
 # M8 straps over the macros only, where no rail runs below, to join the M9 straps across each macro
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE

@@ -118,14 +118,6 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Power grid
-set strap_width_m5 0.12
-set strap_spacing_m5 0.072
-set strap_pitch_m5 5.4
-set strap_offset_m5 0.3
-set strap_width_m6 0.288
-set strap_spacing_m6 0.096
-set strap_pitch_m6 5.4
-set strap_offset_m6 0.513
 set strap_width_m8 0.8
 set strap_pitch_m8 5.4
 set strap_width_m9 0.4
