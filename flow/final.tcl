@@ -36,6 +36,8 @@ foreach corner {SS TT FF} {
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# The port budgets count from the built tree's mean arrival, as in the stages before.
+set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 set summary [open $report_dir/final_summary.rpt w]
