@@ -28,6 +28,10 @@ R3    2026-12-20  1ee0bed          2      first routing  -50.7     -1,718   -0.2
                   (RTL), ddb30a5          pass (slack
                   (flow)                  at global
                                           route)
+R4    2026-12-20  1ee0bed          2      GDS and whole  -59.3     -3,225   -19.6   0         3,216    12,394      84,220    53.0
+                  (RTL), 425850b          sign-off run
+                  (flow, trial            (slack by
+                  grid)                   sign-off)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -41,7 +45,10 @@ Records:
   chains, and global routing.
 * ``r3_tree_hold_and_first_pass.rst`` (R3): scan chains by clock gate, shared hold chains
   and the macro clock advance (hold buffers from 29,275 to 10,048), and the first routing
-  pass, whose violations led to the new power grid.
+  pass, whose violations led to the trial grid of R4.
+* ``r4_routed_and_signed.rst`` (R4): R3's placement routed on a trial grid with straps on M5
+  and M6 (taken out again, since the plan allows straps on M8 and M9 only), the GDS, the
+  scan shift on the final netlist and the first whole sign-off run (SIGNOFF FAIL).
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -5,9 +5,8 @@ R3: fewer hold buffers, and the first routing pass on the old grid
 R3 is the frozen RTL (1ee0bed) with the flow of ddb30a5, built in a scratch build folder
 from synthesis to the first pass of detailed routing. The stages up to placement used 4
 threads, the tree, repair and global routing 8, and detailed routing 12. R3 was not
-taken further: its first routing pass showed the power grid's via stacks as the likely
-cause of the routing violations, and R4 took the same placement on to GDS with a new
-grid.
+taken further: its first routing pass pointed at the power grid's via stacks, and R4
+took the same placement on to GDS with a trial grid that was later taken out.
 
 Stages
 ------
@@ -41,12 +40,13 @@ probe script (not part of the flow) counted the pins that missed hold at FF:
 tree                                        first         one tree      two levels
                                                           (no split)
 ==========================================  ============  ============  ============
-clock_tree_synthesis                        as in R2      -no_insertion as in R2
-                                                          _delay
+clock_tree_synthesis                        as in R2      with          as in R2
+                                                          -no_insert-
+                                                          ion_delay
 macro buffer tap above its leaf             one level     one level     two levels
 data pins (``D``) missing hold              2,435         6,469         3,044
 scan inputs (``SI``) missing hold           311           584           407
-macro write data and address missing hold   1,393         (none listed) 1,397
+macro write data and address missing hold   1,393         none          1,397
 worst hold miss (ps)                        -62.7         -170.0        -62.4
 ==========================================  ============  ============  ============
 
@@ -98,6 +98,9 @@ straps.
 The run was stopped at 13:53, at the start of the second pass, since the second pass of
 R2 had been slower than its first and would not end within the session.
 
-Fix carried into R4: the rails end on M5 straps of 0.12 µm at a 5.4 µm pitch, which
-meet M6 straps, and M6 meets M9 only where they cross. The routing stage writes its
-database after the first pass.
+Tried in R4: the rails end on M5 straps of 0.12 µm at a 5.4 µm pitch, which meet M6
+straps, and M6 meets M9 only where they cross. That grid breaks the plan's rule of
+straps on M8 and M9 only and was taken out again (see ``r4_routed_and_signed.rst``).
+Within the rule, the stacks can only be made fewer or narrower through the M9 straps
+themselves, which the static drop budget in the specification's power grid section
+would have to allow; that is not done yet.

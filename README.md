@@ -9,16 +9,18 @@ the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED p
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 The design is built with two decode lanes (LANES = 2).
 
-![Placement after the clock tree and hold repair (run R2)](runs/r2_cts.png)
+![Routed layout, M3 to M7 (run R4)](runs/r4_routed.png)
 
-Run R2 after the clock tree stage (RTL 1ee0bed): macros grey, request pipeline blue, data
-columns green, check columns light green, decode red, erasure map purple, APB brown,
-clock and repair buffers light grey.
+Run R4 after detailed routing (RTL 1ee0bed, flow 425850b): signal wires on M3 (green), M4
+(orange), M5 (red), M6 (purple) and M7 (teal), macro outlines in black. R4's power grid had
+straps on M5 and M6, which the plan does not allow; they are the regular red and purple
+lines across the strip. The grid of the current flow has straps on M8 and M9 only.
 
-**The bank is not signed off.** Run R2 of the frozen RTL has been taken through global
-routing. Its detailed routing left 36,690 violations after the first pass and was stopped
-in the second, which was too slow to end within the session, so there is no GDS and no
-whole sign-off run yet (runs/r2_first_routed_run.rst). The late-update ECO has not been started.
+**The bank is not signed off.** The first whole sign-off run, on run R4, ended in
+SIGNOFF FAIL (runs/r4_routed_and_signed.rst; every failing item stands in
+`signoff/pending`). R4's routing was stopped after two passes with 3,216 violations, its
+grid is a trial that was taken out again, and the grid of the plan has been routed through
+one pass only (run R3). The late-update ECO has not been started.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -29,21 +31,25 @@ failing test, cited in its commit message.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | -49.8 ps after global routing (tag compare to LKP); +0.3 ps placed with ideal clocks | R2 |
-| hold at FF | slack >= 0 | -5.1 ps after global routing | R2 |
-| APB clock, asynchronous | 5 ns, crossings bounded | 909 ps max delay between the clocks, hold cut; crossings listed, 7 of 7 pass | R2 placed database |
-| scan shift | 10 ns | chains shift in simulation; not yet timed after routing | R2 placed netlist |
-| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | in the SDC against the tree's mean arrival; not yet judged after routing | |
-| SLVT share | at most 32% of cells | 0.18% (183 of 104,530 cells) after global routing | R2 |
+| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | -59.3 ps by sign-off after routing, 159 endpoints (tag compare to LKP) | R4 |
+| hold at FF, TT and SS | slack >= 0 | -19.6 ps at FF (617 endpoints), -10.9 ps at TT, -11.5 ps at SS by sign-off after routing | R4 |
+| APB clock, asynchronous | 5 ns, crossings bounded | crossings pass (sign-off) | R4 |
+| scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27); hold in shift mode as in func | R4 |
+| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass; the ports' slack is in the slack figures above | R4 |
+| SLVT share | at most 32% of cells | 0.12% (104 of 84,220 cells), own check | R4 |
 | hit latency | at most 12 cycles | 12 cycles on every bench run | bench, 1ee0bed |
 | read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | bench, 1ee0bed |
-| starting utilisation | 48% | 47.9% at floorplan, 50.6% placed, 55.8% after global routing | R2 |
-| static IR drop | 3% per rail | not yet run | |
-| size | about 50,000 cells, 22 macros | 67,783 synthesised (sign-off's size check passes), 69,380 placed, 104,530 after global routing with the clock tree and hold buffers | R2 |
-| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R2 |
-| coverage | 90% of lines and branches | 100% and 100% (main bench alone 99.6% and 99.4%) | 1ee0bed |
-| mutants | 26 of 30 and 14 of 20 | both items pass | 1ee0bed |
-| equivalence, structure, gate-level bench | pass | pass on the netlist after the clock tree | R2 |
+| starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 53.0% routed | R4 |
+| static IR drop | 3% per rail | VDD 7.03%, VSS 5.88% on R4's trial grid; the plan's grid not yet measured | R4 |
+| routing, DRC, LVS | clean | 3,216 router violations after two passes; 103 shorts; 77 deck shapes | R4 |
+| size | about 50,000 cells, 22 macros | 68,006 synthesised (sign-off's size check passes), 69,252 placed, 84,220 after routing with the clock tree and 10,800 hold buffers | R4 |
+| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R4 |
+| coverage | 90% of lines and branches | pass (main bench alone 99.6% and 99.4%) | R4 sign-off run |
+| mutants | 26 of 30 and 14 of 20 | both items pass | R4 sign-off run |
+| equivalence, structure, gate-level bench | pass | pass on the final netlist | R4 |
+
+The whole sign-off run on R4 ended in SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks
+and electrical failed, 21 checks passed (runs/r4_routed_and_signed.rst).
 
 ## Using it
 
@@ -99,15 +105,19 @@ on a bad input:
 
 These stand in `signoff/pending` with their figures, or are not done yet:
 
-- Setup misses on the tag compare to LKP (-49.8 ps after global routing), and hold
-  -5.1 ps, to be judged after routing.
+- Run R4's whole sign-off run failed routing, lvs, drc, ir, slack, clocks and electrical;
+  each item stands in `signoff/pending` with its figure. Its routing stopped after two
+  passes, and its grid, with straps on M5 and M6, is a trial that the plan does not allow.
+- The plan's grid (straps on M8 and M9 only) has been routed through one pass (R3, 32,535
+  violations, two thirds on M2 and M3 around the rails' via stacks). Routing it to
+  convergence, and the repair stage on the routed database, are not done.
+- The tag compare into the lookup result misses setup by 59 ps after routing.
 - `make model` fails on the erasure-map model: a read in PRE can keep a count that a mark
   change pushes out of the update buffer at the same edge. Decoding is not affected. At
   LANES = 2 the buffer was never seen to fill, so the case was not reached by any bench.
 - Half the decode unit is placed west of its central block (review finding 8).
-- Hold takes about 30,000 delay buffers, a third of the cells, because 5% OCV acts on a
-  clock tree of about 800 ps. A shorter tree (fewer trim stages, stronger gates) would
-  need fewer.
+- Hold takes about 10,800 delay buffers, an eighth of the cells, because 5% OCV acts on a
+  clock tree of about 730 ps whose gated and ungated branches split at the root.
 - The late kit update and its ECO have not been started.
 - LANES = 4 is not run by sign-off, and its update buffer can drop a mark (specification,
   section Writes and drops).
