@@ -124,6 +124,10 @@ Sign-off's own figures (from the run's last lines): setup slack -0.0593 ns, hold
 12,394 µm² of cells, 158.29 mW on the workload, read rate 35.206 GB/s over two lanes, hit
 latency 12 cycles.
 
-Not done in R4: routing to convergence, the repair stage on the routed database (its
-script is drafted but has not run), the views (``make views``) and any routing of the
-plan's grid past its first pass.
+The drafted repair stage (``flow/route_repair.tcl``, not yet in the Makefile) was started
+on a copy of R4's routed database after the sign-off run. Its own extraction and timing
+read what sign-off read: setup -59.3 ps (TNS -3,224.7 ps) and hold -19.6 ps (TNS
+-2,862.2 ps).
+
+Not done in R4: routing to convergence, the rest of the repair stage, the views (``make
+views``) and any routing of the plan's grid past its first pass.
