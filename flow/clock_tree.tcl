@@ -188,6 +188,36 @@ foreach {iterm old_net} $macro_clock_pins {
 }
 close $report
 
+# Registers on the trunk
+# The builder now and then leaves a register on the net of a trunk buffer far from it: in run R4,
+# g_column[17].u_column.row_a[0]_reg sat 113 um from clkbuf_3_7_0, had 128 ps of clock slew at TT against 60,
+# and lay below no branch that the trim below could measure. Each such register moves to the nearest leaf buffer of
+# the ungated tree.
+set leaf_buffers [lmap inst $leaves {expr {[string match clkbuf_leaf_* [$inst getName]] ? $inst : [continue]}}]
+set moved 0
+foreach trunk $leaves {
+  if {[string match clkbuf_leaf_* [$trunk getName]]} continue
+  foreach iterm [[[$trunk findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaf_buffers {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+}
+utl::info FLW 35 "$moved registers moved from trunk buffers to their nearest leaf"
+
 # Latency trim
 # The tree builder balances the 300 gated branches against the ungated tree only roughly: at SS the branches'
 # mean latencies spread over about 120 ps while the registers within a branch lie within a few ps. Each branch,
