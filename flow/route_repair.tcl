@@ -1,9 +1,12 @@
 # Repair of lopburi_bank on the routed database: timing from the extracted wires, then the changed nets routed
 # again. The cells that were there keep their places; only the new and resized cells are legalised.
 #
-# Status: not yet a stage of the Makefile. Its first part has run once, on run R4's routed database: the timing it
+# Status: not yet a stage of the Makefile. It has run once, on a copy of run R4's routed database. The timing it
 # read from its own extraction equalled sign-off's (setup -59.3 ps, TNS -3.22 ns; hold -19.6 ps, TNS -2.86 ns).
-# The repair, the rerouting of the changed nets and the database it writes have not been judged yet.
+# Repair then reached +0.24 ps of setup (2 cells resized, 6 pin swaps) and +0.01 ps of hold (131 buffers) at all
+# 617 hold endpoints, and 1,492 nets were found changed. The incremental global route then stopped with GRT-0116
+# (congestion), so no database was written. Why so many nets changed, and the congestion, are not yet found; the
+# routing layer adjustments of the global routing stage are not set in this session.
 source flow/settings.tcl
 source flow/late_settings.tcl
 

@@ -127,7 +127,10 @@ latency 12 cycles.
 The drafted repair stage (``flow/route_repair.tcl``, not yet in the Makefile) was started
 on a copy of R4's routed database after the sign-off run. Its own extraction and timing
 read what sign-off read: setup -59.3 ps (TNS -3,224.7 ps) and hold -19.6 ps (TNS
--2,862.2 ps).
+-2,862.2 ps). Its repair then reached +0.24 ps of setup (two cells resized, six pin swaps)
+and +0.01 ps of hold with 131 buffers, but the incremental global route that follows
+stopped with ``GRT-0116`` (congestion) after 1,492 nets had been marked changed, and the
+stage wrote no database. The cause is not yet found.
 
 Not done in R4: routing to convergence, the rest of the repair stage, the views (``make
 views``) and any routing of the plan's grid past its first pass.
