@@ -945,7 +945,9 @@ Power grid
 
 Standard-cell rails run on M1 and M2 along every row. Straps use M8 (horizontal) and
 M9 (vertical) only, and signals keep M1 to M7. Via stacks connect the M9 straps down to
-the M2 rails and to the macros' M4 power pins. The M9 straps are the block's supply
+the M2 rails and to the macros' M4 power pins. A stack to a rail has one cut on each via
+layer, so it takes a single M3 track. Stacks as wide as the strap closed about 11 M3 tracks
+at every rail below it, and most of the routing violations of run R3 were on M2 and M3. The M9 straps are the block's supply
 pins, where the chip's grid lands.
 
 The limit is a static drop of 3% on each rail. We budget against the slow-corner supply

@@ -33,8 +33,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 -spacing $strap_spacing -pitch $strap_pitch_m9 \
   -offset $offset_m9
 add_pdn_connect -grid core -layers {M1 M2}
-# pdngen's default cut arrays on V6 to V8 break the kit's via spacing, so every stack takes the V8 pitch.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch
+# One cut a layer from each rail up to M9. A stack as wide as its strap took 11 M3 tracks at every rail under
+# it, and run R3's first routing pass left 32,535 violations, two thirds on M2 and M3. One cut takes one track,
+# and the drop budget was already taken for a single-cut stack.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_rows 1 -max_columns 1
 
 # M8 straps over the macros only, where no rail runs below, to join the M9 straps across each macro
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE
