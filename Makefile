@@ -27,7 +27,7 @@ SETTINGS := flow/settings.tcl
 LATE_SETTINGS := flow/late_settings.tcl
 SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 
-.PHONY: synth floorplan pdn scan global place tree cts groute route final gds views power-sources signoff ci-flow check-floorplan model clean ci FORCE
+.PHONY: synth floorplan pdn scan global place tree cts groute route repair final gds views power-sources signoff ci-flow check-floorplan model clean ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(B)/1_synth.v
@@ -40,6 +40,7 @@ tree: $(B)/6_1_tree.odb
 cts: $(B)/6_cts.odb
 groute: $(B)/7_groute.odb
 route: $(B)/8_route.odb
+repair: $(B)/8_1_repair.odb
 final: $(B)/6_final.odb
 gds: $(B)/6_final.gds
 
@@ -71,7 +72,9 @@ $(B)/hash/groute.sha: $(B)/6_cts.odb FORCE
 	$(call hash,$< flow/global_route.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 $(B)/hash/route.sha: $(B)/7_groute.odb FORCE
 	$(call hash,$< flow/detail_route.tcl $(SETTINGS) $(LATE_SETTINGS))
-$(B)/hash/final.sha: $(B)/8_route.odb FORCE
+$(B)/hash/repair.sha: $(B)/8_route.odb FORCE
+	$(call hash,$< flow/route_repair.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
+$(B)/hash/final.sha: $(B)/8_1_repair.odb FORCE
 	$(call hash,$< flow/final.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 
 $(B)/1_synth.v: $(B)/hash/synth.sha
@@ -105,6 +108,10 @@ $(B)/7_groute.odb: $(B)/hash/groute.sha
 # Detailed routing is half the run and has the machine nearly to itself: 12 threads, since at 14 it held 42 GB of 48.
 $(B)/8_route.odb: $(B)/hash/route.sha
 	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_route.log flow/detail_route.tcl
+
+# Repair on the extracted wires, and the router's passes continued: also 12 threads, for the same reason.
+$(B)/8_1_repair.odb: $(B)/hash/repair.sha
+	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_1_repair.log flow/route_repair.tcl
 
 $(B)/6_final.odb: $(B)/hash/final.sha
 	$(OPENROAD_LATE) -log $(B)/logs/6_final.log flow/final.tcl

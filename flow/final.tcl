@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source flow/late_settings.tcl
 
-read_db $build_dir/8_route.odb
+read_db $build_dir/8_1_repair.odb
 
 # Fill by flavour: a gap beside SLVT cells takes SLVT fill.
 set fill_by_flavour {}
