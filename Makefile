@@ -109,9 +109,8 @@ $(B)/7_groute.odb: $(B)/hash/groute.sha
 $(B)/8_route.odb: $(B)/hash/route.sha
 	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_route.log flow/detail_route.tcl
 
-# Repair on the extracted wires, and the router's passes continued: also 12 threads, for the same reason.
 $(B)/8_1_repair.odb: $(B)/hash/repair.sha
-	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_1_repair.log flow/route_repair.tcl
+	$(OPENROAD_LATE) -log $(B)/logs/8_1_repair.log flow/route_repair.tcl
 
 $(B)/6_final.odb: $(B)/hash/final.sha
 	$(OPENROAD_LATE) -log $(B)/logs/6_final.log flow/final.tcl

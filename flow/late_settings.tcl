@@ -26,6 +26,3 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set routing_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-# Passes of the detailed router at most in the repair stage on the routed database. Each pass of the first routing
-# took about 48 minutes on 12 threads in run R5, so the repair stage gets a bounded number.
-set route_passes 8

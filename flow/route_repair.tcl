@@ -1,6 +1,9 @@
-# Repair of lopburi_bank on the routed database: timing from the extracted wires, then the changed nets routed
-# again, and the router's passes continued until its violations are gone or its pass limit is reached. The cells
-# that were there keep their places; only the new and resized cells are legalised.
+# Setup repair of lopburi_bank on the routed database, by flavour swaps only
+#
+# LVT and SLVT twins share their layout, so a swap leaves every wire in place and needs no routing. Anything that
+# adds or moves a cell does need it, and the router then starts over on every net: in run R5 its first pass after
+# 1,250 hold buffers began again with track assignment for all 85,000 nets, about 47 minutes a pass. Hold and slew
+# are therefore left to the stages before routing.
 source flow/settings.tcl
 source flow/late_settings.tcl
 
@@ -10,7 +13,7 @@ set_wire_parasitics
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-# The same scan_en paths as in the repair stages before (see flow/cts.tcl for the reasons)
+# The same scan_en paths as in the repair stages before (see flow/global_route.tcl for the reasons)
 set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
 set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
@@ -41,66 +44,41 @@ timing_summary $report_dir/route_repair_before.rpt
 report_checks -path_delay max -group_path_count 20 -format end -scenes SS > $report_dir/route_repair_setup_before.rpt
 report_checks -path_delay min -group_path_count 20 -format end -scenes FF > $report_dir/route_repair_hold_before.rpt
 
-# Each net's pins and their cells' places, to find the nets whose wires no longer fit
-proc net_signatures {block} {
-  set signatures {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
-        [[$inst getMaster] getName]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-set before [net_signatures $block]
-set old_insts {}
+# Flavour swaps
+set masters {}
 foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
+# The resizer reports each swap to the global router, which crashes (SIGSEGV in addDirtyNet) unless it has been
+# started. The swapped nets' guides are not routed again: their wires stay as they are.
 global_route -start_incremental
-# Sign-off found 18 slew misses at SS and 37 at FF on run R4, where this command, with no margin, saw 6.
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin $setup_margin
-# A little hold margin, since the new buffers' own wires are not yet routed when it is judged. On run R4's
-# routed database a margin of 2 ps took 1,364 buffers and one of 0 took 131.
-repair_timing -hold -hold_margin 1
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
-# Legalise with the old cells held where they are
-# Every old cell that is not FIXED is held, the clock buffers (FIRM) included.
-set held {}
+# Only flavour twins may differ from the routed database: same cells, same places, same layouts.
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old_insts $name] && [dict get $old_insts $name] in {PLACED FIRM}} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst [dict get $old_insts $name]
+  if {![dict exists $masters $name]} {
+    utl::error FLW 41 "repair added $name, which has no wires"
   }
-}
-detailed_placement
-foreach {inst status} $held {
-  $inst setPlacementStatus $status
-}
-set after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[string map {_75t_SL _75t_L} $before] ne [string map {_75t_SL _75t_L} $after]} {
+      utl::error FLW 42 "repair changed $name from $before to $after, which is not its flavour twin"
     }
-    incr rerouted
+    incr swapped
   }
+  dict unset masters $name
 }
-utl::info FLW 40 "$rerouted nets changed and are routed again"
-# Routing was left unfinished by the stage before, so global routing may still see congestion here. The
-# detailed router then settles it.
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter $route_passes -verbose 1
-check_placement -verbose
-global_connect
+if {[dict size $masters] > 0} {
+  utl::error FLW 43 "repair removed [dict size $masters] cells, for example [lindex [dict keys $masters] 0]"
+}
+utl::info FLW 40 "$swapped cells swapped to their flavour twin"
+
+timing_summary $report_dir/route_repair_after.rpt
+report_checks -path_delay max -group_path_count 20 -format end -scenes SS > $report_dir/route_repair_setup_after.rpt
+report_checks -path_delay min -group_path_count 20 -format end -scenes FF > $report_dir/route_repair_hold_after.rpt
 
 write_db $build_dir/8_1_repair.odb
