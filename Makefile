@@ -73,7 +73,7 @@ $(B)/hash/groute.sha: $(B)/6_cts.odb FORCE
 $(B)/hash/route.sha: $(B)/7_groute.odb FORCE
 	$(call hash,$< flow/detail_route.tcl $(SETTINGS) $(LATE_SETTINGS))
 $(B)/hash/repair.sha: $(B)/8_route.odb FORCE
-	$(call hash,$< flow/route_repair.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
+	$(call hash,$< flow/route_repair.tcl flow/route_swap.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 $(B)/hash/final.sha: $(B)/8_1_repair.odb FORCE
 	$(call hash,$< flow/final.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
 
@@ -111,6 +111,7 @@ $(B)/8_route.odb: $(B)/hash/route.sha
 
 $(B)/8_1_repair.odb: $(B)/hash/repair.sha
 	$(OPENROAD_LATE) -log $(B)/logs/8_1_repair.log flow/route_repair.tcl
+	$(OPENROAD) -log $(B)/logs/8_1_swap.log flow/route_swap.tcl
 
 $(B)/6_final.odb: $(B)/hash/final.sha
 	$(OPENROAD_LATE) -log $(B)/logs/6_final.log flow/final.tcl

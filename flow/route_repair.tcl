@@ -1,4 +1,6 @@
-# Setup repair of lopburi_bank on the routed database, by flavour swaps only
+# Setup repair of lopburi_bank on the routed database, by flavour swaps only. This session finds the swaps and
+# writes them as a script; flow/route_swap.tcl applies them to the routed database in a session of its own,
+# because extract_parasitics drops the router's patches from the database it works on.
 #
 # LVT and SLVT twins share their layout, so a swap leaves every wire in place and needs no routing. Anything that
 # adds or moves a cell does need it, and the router then starts over on every net: in run R5 its first pass after
@@ -56,6 +58,7 @@ repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swa
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
 # Only flavour twins may differ from the routed database: same cells, same places, same layouts.
+set swaps [open $build_dir/8_1_swaps.tcl w]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -68,6 +71,7 @@ foreach inst [$block getInsts] {
     if {[string map {_75t_SL _75t_L} $before] ne [string map {_75t_SL _75t_L} $after]} {
       utl::error FLW 42 "repair changed $name from $before to $after, which is not its flavour twin"
     }
+    puts $swaps [list swap_flavour $name $after]
     incr swapped
   }
   dict unset masters $name
@@ -75,10 +79,9 @@ foreach inst [$block getInsts] {
 if {[dict size $masters] > 0} {
   utl::error FLW 43 "repair removed [dict size $masters] cells, for example [lindex [dict keys $masters] 0]"
 }
+close $swaps
 utl::info FLW 40 "$swapped cells swapped to their flavour twin"
 
 timing_summary $report_dir/route_repair_after.rpt
 report_checks -path_delay max -group_path_count 20 -format end -scenes SS > $report_dir/route_repair_setup_after.rpt
 report_checks -path_delay min -group_path_count 20 -format end -scenes FF > $report_dir/route_repair_hold_after.rpt
-
-write_db $build_dir/8_1_repair.odb
