@@ -32,6 +32,10 @@ R4    2026-12-20  1ee0bed          2      GDS and whole  -59.3     -3,225   -19.
                   (RTL), 425850b          sign-off run
                   (flow, trial            (slack by
                   grid)                   sign-off)
+R5    2026-12-20  1ee0bed          2      GDS and whole  +6.1      0        -22.1   0         6,095    12,389      84,156    53.0
+                  (RTL), 2d2be6e          sign-off run
+                  (flow)                  (slack by
+                                          sign-off)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -49,6 +53,9 @@ Records:
 * ``r4_routed_and_signed.rst`` (R4): R3's placement routed on a trial grid with straps on M5
   and M6 (taken out again, since the plan allows straps on M8 and M9 only), the GDS, the
   scan shift on the final netlist and the first whole sign-off run (SIGNOFF FAIL).
+* ``r5_plan_grid_routed.rst`` (R5): the plan's grid with single-cut rail stacks routed to
+  GDS, setup closed by flavour swaps on the routed database, the lost router patches, the
+  IR drop of the plan's grid and the second whole sign-off run (SIGNOFF FAIL).
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

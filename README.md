@@ -9,18 +9,18 @@ the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED p
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 The design is built with two decode lanes (LANES = 2).
 
-![Routed layout, M3 to M7 (run R4)](runs/r4_routed.png)
+![Routed layout, M3 to M7 (run R5)](runs/r5_routed.png)
 
-Run R4 after detailed routing (RTL 1ee0bed, flow 425850b): signal wires on M3 (green), M4
-(orange), M5 (red), M6 (purple) and M7 (teal), macro outlines in black. R4's power grid had
-straps on M5 and M6, which the plan does not allow; they are the regular red and purple
-lines across the strip. The grid of the current flow has straps on M8 and M9 only.
+Run R5 after detailed routing (RTL 1ee0bed, flow 2d2be6e): signal wires on M3 (green), M4
+(orange), M5 (red), M6 (purple) and M7 (teal), macro outlines in black. The power straps on
+M8 and M9 are not drawn; the dotted columns are the via stacks from the rails up to each M9
+strap.
 
-**The bank is not signed off.** The first whole sign-off run, on run R4, ended in
-SIGNOFF FAIL (runs/r4_routed_and_signed.rst; every failing item stands in
-`signoff/pending`). R4's routing was stopped after two passes with 3,216 violations, its
-grid is a trial that was taken out again, and the grid of the plan has been routed through
-one pass only (run R3). The late-update ECO has not been started.
+**The bank is not signed off.** The latest whole sign-off run, on run R5, ended in
+SIGNOFF FAIL (runs/r5_plan_grid_routed.rst; every failing item stands in
+`signoff/pending`). R5 is the first GDS on the plan's power grid. Its routing was stopped
+after two passes with 6,095 router violations, hold misses by 22 ps at FF after routing,
+and static IR drop is 9.3% against 3%. The late-update ECO has not been started.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -31,25 +31,27 @@ failing test, cited in its commit message.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | -59.3 ps by sign-off after routing, 159 endpoints (tag compare to LKP) | R4 |
-| hold at FF, TT and SS | slack >= 0 | -19.6 ps at FF (617 endpoints), -10.9 ps at TT, -11.5 ps at SS by sign-off after routing | R4 |
-| APB clock, asynchronous | 5 ns, crossings bounded | crossings pass (sign-off) | R4 |
-| scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27); hold in shift mode as in func | R4 |
-| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass; the ports' slack is in the slack figures above | R4 |
-| SLVT share | at most 32% of cells | 0.12% (104 of 84,220 cells), own check | R4 |
+| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +6.1 ps by sign-off after routing, after 75 LVT to SLVT swaps on the routed database | R5 |
+| hold at FF, TT and SS | slack >= 0 | -22.1 ps at FF (754 endpoints), -16.0 ps at TT, -14.0 ps at SS by sign-off after routing | R5 |
+| APB clock, asynchronous | 5 ns, crossings bounded | crossings pass (sign-off) | R5 |
+| scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27); hold in shift mode as in func | R5 |
+| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass; the ports' slack is in the slack figures above | R5 |
+| SLVT share | at most 32% of cells | 0.23% (190 of 84,156 cells), own check | R5 |
 | hit latency | at most 12 cycles | 12 cycles on every bench run | bench, 1ee0bed |
 | read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | bench, 1ee0bed |
-| starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 53.0% routed | R4 |
-| static IR drop | 3% per rail | VDD 7.03%, VSS 5.88% on R4's trial grid; the plan's grid not yet measured | R4 |
-| routing, DRC, LVS | clean | 3,216 router violations after two passes; 103 shorts; 77 deck shapes | R4 |
-| size | about 50,000 cells, 22 macros | 68,006 synthesised (sign-off's size check passes), 69,252 placed, 84,220 after routing with the clock tree and 10,800 hold buffers | R4 |
-| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R4 |
-| coverage | 90% of lines and branches | pass (main bench alone 99.6% and 99.4%) | R4 sign-off run |
-| mutants | 26 of 30 and 14 of 20 | both items pass | R4 sign-off run |
-| equivalence, structure, gate-level bench | pass | pass on the final netlist | R4 |
+| starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 53.0% routed | R5 |
+| static IR drop | 3% per rail | VDD 9.35%, VSS 9.19% on the plan's grid, worst at macros; the logic up to 55 mV (7.9%) | R5 |
+| routing, DRC, LVS | clean | 6,095 router violations after two passes; sign-off: 49,339 routing violations, 228 open nets, 95 shorts, 30,185 deck shapes, most from router patches that the repair stage lost | R5 |
+| size | about 50,000 cells, 22 macros | 68,006 synthesised (sign-off's size check passes), 69,252 placed, 84,156 after routing with the clock tree and about 10,400 hold buffers | R5 |
+| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R5 |
+| coverage | 90% of lines and branches | pass (main bench alone 99.6% and 99.4%) | R5 sign-off run |
+| mutants | 26 of 30 and 14 of 20 | both items pass | R5 sign-off run |
+| equivalence, structure, gate-level bench | pass | pass on the final netlist | R5 |
 
-The whole sign-off run on R4 ended in SIGNOFF FAIL: routing, ir, drc, lvs, slack, clocks
-and electrical failed, 21 checks passed (runs/r4_routed_and_signed.rst).
+The whole sign-off run on R5 ended in SIGNOFF FAIL: 20 checks passed; drc, lvs and
+parasitics failed, routing, ir and electrical are open (on the pending list), and slack
+and clocks failed only because two pending rows had nothing left under them (setup and
+clock slew now pass). R4's run, on a trial grid, is in runs/r4_routed_and_signed.rst.
 
 ## Using it
 
@@ -82,6 +84,7 @@ on a bad input:
 | `scripts/check_floorplan.tcl` (frozen outline, utilisation, keep-outs, pin sides, orientation, chains, layers) | column 5 flipped to MX: `column 5 is in MX`; a die widened to 706 µm: `FAIL die 0.000 0.000 706.050 141.062 um is not the frozen 0 0 523.80 104.76`, exit 1 |
 | `scripts/check_targets.tcl` (SLVT share at most 32%, start utilisation 48%) | the placed database given as the start: `FAIL start utilisation 50.33% is not 48.0% within 0.5`; two cells in five swapped to SLVT: `FAIL SLVT share 40.00% is over 32.0%`, exit 1 |
 | `scripts/scan_shift_sim` (every chain shifts at its length and parity, scan enable reaches every scan flop and gate, macros idle) | one chain link cut: `trace reaches an unconnected pin after 416 flops`; two flops swapped: `order departs from the report at flop 100`; an `SE` pin tied low and a macro enable on `scan_en`: three failures, exit 1 |
+| `flow/route_repair.tcl` (the repair on the routed database changes only flavour twins) | a resizing repair in place of the swaps: `repair changed ... from INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_L, which is not its flavour twin`, stage stopped |
 | `scripts/four_state_sim.sh` | `--broken-model tag` or `map` (read data unknown): `four_state_sim: FAIL` |
 | `model/run_tests.py` | 45 deliberately broken copies of the model, each failing at least one test |
 
@@ -105,13 +108,18 @@ on a bad input:
 
 These stand in `signoff/pending` with their figures, or are not done yet:
 
-- Run R4's whole sign-off run failed routing, lvs, drc, ir, slack, clocks and electrical;
-  each item stands in `signoff/pending` with its figure. Its routing stopped after two
-  passes, and its grid, with straps on M5 and M6, is a trial that the plan does not allow.
-- The plan's grid (straps on M8 and M9 only) has been routed through one pass (R3, 32,535
-  violations, two thirds on M2 and M3 around the rails' via stacks). Routing it to
-  convergence, and the repair stage on the routed database, are not done.
-- The tag compare into the lookup result misses setup by 59 ps after routing.
+- Run R5's whole sign-off run failed drc, lvs and parasitics, and routing, ir, hold and
+  electrical slew stand open; each item stands in `signoff/pending` with its figure.
+- Routing stops after two passes (about two hours on 12 threads). The single-cut rail
+  stacks cut M3 shorts from 4,663 to 346 in the first pass, but their square M6 pads are
+  wide metal under the kit's table and left 2,814 M6 spacing violations. Routing to
+  convergence is not done.
+- Any repair that adds a cell after routing sends the router back to a full pass, so hold
+  (-22 ps at FF on extracted wires) and slew must be repaired before routing with margin.
+  The repair stage on the routed database only swaps flavours.
+- The plan's grid drops 9.3% against 3% at the 158 mW that sign-off measures. M8 straps
+  over the logic and wider M9 straps are the planned change; the bump plan is an
+  assumption.
 - `make model` fails on the erasure-map model: a read in PRE can keep a count that a mark
   change pushes out of the update buffer at the same edge. Decoding is not affected. At
   LANES = 2 the buffer was never seen to fill, so the case was not reached by any bench.
