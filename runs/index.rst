@@ -32,8 +32,8 @@ R4    2026-12-20  1ee0bed          2      GDS and whole  -59.3     -3,225   -19.
                   (RTL), 425850b          sign-off run
                   (flow, trial            (slack by
                   grid)                   sign-off)
-R5    2026-12-20  1ee0bed          2      GDS and whole  +6.1      0        -22.1   0         6,095    12,389      84,156    53.0
-                  (RTL), 2d2be6e          sign-off run
+R5    2026-12-20  1ee0bed          2      GDS and whole  +6.1      0        -22.3   0         6,095    12,389      84,156    53.0
+                  (RTL), 3d788a8          sign-off run
                   (flow)                  (slack by
                                           sign-off)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====

@@ -7,7 +7,7 @@ and the second whole sign-off run. Against R3 it changes one thing in the grid: 
 stack from a rail up to an M9 strap has one cut on each via layer (commit 24725cd), where
 R3's stacks were as wide as the 0.4 µm strap. After routing, a new stage swaps LVT and
 SLVT twins on the routed database to mend setup without touching a wire (2d2be6e). RTL
-1ee0bed, flow 2d2be6e.
+1ee0bed, flow 2d2be6e for the first sign-off run and 3d788a8 for the second.
 
 The stages up to placement used 4 threads, the tree, repair and global routing 8,
 detailed routing 12, the final stage 8, the sign-off run 11 jobs.
@@ -69,13 +69,15 @@ set by the cells' pins and the placement, not by the grid.
 M6 got worse: 7,079 spacing violations after the first pass against R3's 1,345, and
 2,814 of the 2,921 M6 violations after the second are between a supply net and a signal.
 They all lie on the M9 strap positions (the marker's x, taken modulo the 4.8 µm strap
-pitch, falls on 0.0 or 4.0 µm from the first VDD strap). Each stack now has a square M6
-pad of 0.054 µm, made by pdngen's generated via from M6 to M7. The kit's M6 table asks
-0.072 µm of spacing for any shape wider than 0.032 µm, so the pad blocks two tracks on
-each side. R3's pads were 0.4 by 0.054 µm and had the same rule, but along one row of
-the strap; the square pad is met by every M6 wire that crosses the strap. The kit's own
-VIA67 has a 0.032 µm high M6 pad, but pdngen inserted no via at all when given it as a
-fixed via (PDN-0110 at every rail), so that fix is still open.
+pitch, falls on 0.0 or 4.0 µm from the first VDD strap). Each stack now has an M6 pad of
+about 0.054 by 0.054 µm: pdngen's generated via from M5 to M6 encloses its cut by 0.011
+µm on every side, so its M6 shape is 0.054 µm high. The kit's M6 table asks 0.072 µm of
+spacing for any shape wider than 0.032 µm, so the pad blocks two tracks on each side. R3's
+pads were 0.4 by 0.054 µm under the same rule, but the narrow pads stand apart and each is
+met by the M6 wires that pass the strap on either side. The kit's own VIA56 and VIA67 have
+0.032 µm high M6 shapes, but pdngen inserted no via at all when given either as a fixed
+via (PDN-0110 at every rail; tried on the floorplan database only), so that fix is still
+open.
 
 The repair stage
 ----------------
@@ -153,15 +155,56 @@ router. The stage extracted parasitics and then wrote the database, and extracti
 the router's patches (sign-off's note: ``no wire has a patch``). The router had stacked
 V2 on V1 with no M2 wire between them at 41,990 places (none in R4), relying on patches
 for M2's minimum area and V1's enclosure. The stage now writes its swaps as a script, and
-a second session applies them to the routed database as the router left it (commit
-after 2d2be6e). The figures above are from the stage before that change.
+a second session applies them to the routed database as the router left it (3d788a8).
+The run was repeated from the repair stage with that change.
+
+Second sign-off run
+-------------------
+
+The same command on the database from 3d788a8's repair stage (the same routing and the
+same 75 swaps), from 22:24 to 23:00. Its last line::
+
+    SIGNOFF FAIL lopburi_bank (not signed off): 21 passed; failed: parasitics; open:
+    routing, ir, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+parasitics failed only on its pending row (the open nets are gone), which was then
+removed, so every failing item now stands on the pending list.
+
+=============  ===============================================  ===============================================
+check          first run                                        second run (patches kept)
+=============  ===============================================  ===============================================
+setup, SS      +6.1 ps                                          +6.1 ps
+hold           FF -22.1 ps, 754 endpoints                       FF -22.3 ps, 753; TT -17.5 ps, 62; SS -14.0
+                                                                ps, 27
+routing        49,339 violations, 228 open nets                 4,900 violations and 203 shorts, no open net;
+                                                                2,814 of them M6 spacing at the rail stacks
+lvs            95 shorts, 228 opens, 9 shapes missing           108 shorts
+drc            30,185 judged shapes                             564, of them 394 M6.S.1 and 72 M6.AUX.3
+parasitics     228 nets without parasitics                      pass
+electrical     slew: 17 pins at SS                              slew: 58 pins at SS, 43 at TT, 44 at FF (worst
+                                                                370 ps at FF in the PLRU set logic)
+ir             VDD 9.35%, VSS 9.19%                             VDD 9.35%, VSS 9.19%
+=============  ===============================================  ===============================================
+
+More slew misses appear once the open nets are whole again and carry their full load.
+Sign-off's own figures: setup slack +0.00609 ns, hold slack -0.022259 ns, 60,234 timed
+endpoints, 818,310 µm of wire, 12,389 µm² of cells, 158.27 mW on the workload, read rate
+35.206 GB/s over two lanes. ``runs/signoff.csv`` holds this run's figures.
+
+Not done
+--------
+
+Routing to convergence, hold and slew repair before routing with the margin measured
+here, the M6 pads of the rail stacks, M8 straps over the logic for IR, and the views of
+R5 (``make views`` was started and then stopped when the final database was rebuilt).
 
 IR drop was measured on the plan's grid for the first time. The worst points are the
 macros again (65.4 mV at the erasure map's macro, 64.3 mV on VSS at column 19's), but the
 logic drops 17 mV on average and up to 39 mV on VDD and 55 mV on VSS (at the strip's east
 end), against 10 mV on average and up to 22 mV (VDD) and 28 mV (VSS) on R4's trial grid.
-These figures are read from sign-off's node voltages of the two runs. The budget in the specification assumed
-96 mW in all; sign-off measures 158 mW on the workload. The 0.4 µm M9 straps, with M8
-only over the macros, are too resistive for that. M8 straps over the logic are within the
+These figures are read from sign-off's node voltages of the two runs. The budget in the
+specification assumed 96 mW in all; sign-off measures 158 mW on the workload. The 0.4 µm
+M9 straps, with M8 only over the macros, are too resistive for that. M8 straps over the logic are within the
 plan and cost no signal tracks; with wider M9 straps they are the next grid change, to be
 judged by an IR run before routing.

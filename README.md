@@ -20,7 +20,7 @@ strap.
 SIGNOFF FAIL (runs/r5_plan_grid_routed.rst; every failing item stands in
 `signoff/pending`). R5 is the first GDS on the plan's power grid. Its routing was stopped
 after two passes with 6,095 router violations, hold misses by 22 ps at FF after routing,
-and static IR drop is 9.3% against 3%. The late-update ECO has not been started.
+slew by 50 ps at 58 pins, and static IR drop is 9.3% against 3%. The late-update ECO has not been started.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -32,7 +32,7 @@ failing test, cited in its commit message.
 | target | limit | result | run |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +6.1 ps by sign-off after routing, after 75 LVT to SLVT swaps on the routed database | R5 |
-| hold at FF, TT and SS | slack >= 0 | -22.1 ps at FF (754 endpoints), -16.0 ps at TT, -14.0 ps at SS by sign-off after routing | R5 |
+| hold at FF, TT and SS | slack >= 0 | -22.3 ps at FF (753 endpoints), -17.5 ps at TT, -14.0 ps at SS by sign-off after routing | R5 |
 | APB clock, asynchronous | 5 ns, crossings bounded | crossings pass (sign-off) | R5 |
 | scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27); hold in shift mode as in func | R5 |
 | port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass; the ports' slack is in the slack figures above | R5 |
@@ -41,17 +41,17 @@ failing test, cited in its commit message.
 | read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | bench, 1ee0bed |
 | starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 53.0% routed | R5 |
 | static IR drop | 3% per rail | VDD 9.35%, VSS 9.19% on the plan's grid, worst at macros; the logic up to 55 mV (7.9%) | R5 |
-| routing, DRC, LVS | clean | 6,095 router violations after two passes; sign-off: 49,339 routing violations, 228 open nets, 95 shorts, 30,185 deck shapes, most from router patches that the repair stage lost | R5 |
+| routing, DRC, LVS | clean | 6,095 router violations after two passes; sign-off: 4,900 routing violations and 203 shorts (2,814 of them M6 spacing at the rail stacks), 108 LVS shorts, 564 deck shapes | R5 |
 | size | about 50,000 cells, 22 macros | 68,006 synthesised (sign-off's size check passes), 69,252 placed, 84,156 after routing with the clock tree and about 10,400 hold buffers | R5 |
 | scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R5 |
 | coverage | 90% of lines and branches | pass (main bench alone 99.6% and 99.4%) | R5 sign-off run |
 | mutants | 26 of 30 and 14 of 20 | both items pass | R5 sign-off run |
 | equivalence, structure, gate-level bench | pass | pass on the final netlist | R5 |
 
-The whole sign-off run on R5 ended in SIGNOFF FAIL: 20 checks passed; drc, lvs and
-parasitics failed, routing, ir and electrical are open (on the pending list), and slack
-and clocks failed only because two pending rows had nothing left under them (setup and
-clock slew now pass). R4's run, on a trial grid, is in runs/r4_routed_and_signed.rst.
+The second whole sign-off run on R5 ended in SIGNOFF FAIL: 21 checks passed, routing,
+ir, drc, lvs, slack (hold) and electrical (slew) are open on the pending list, and
+parasitics failed only on a pending row with nothing left under it, which was then
+removed. R4's run, on a trial grid, is in runs/r4_routed_and_signed.rst.
 
 ## Using it
 
@@ -108,11 +108,12 @@ on a bad input:
 
 These stand in `signoff/pending` with their figures, or are not done yet:
 
-- Run R5's whole sign-off run failed drc, lvs and parasitics, and routing, ir, hold and
-  electrical slew stand open; each item stands in `signoff/pending` with its figure.
+- Run R5's second whole sign-off run left routing, drc, lvs, ir, hold and electrical slew
+  open; each item stands in `signoff/pending` with its figure.
 - Routing stops after two passes (about two hours on 12 threads). The single-cut rail
   stacks cut M3 shorts from 4,663 to 346 in the first pass, but their square M6 pads are
-  wide metal under the kit's table and left 2,814 M6 spacing violations. Routing to
+  wide metal under the kit's table and left 2,814 M6 spacing violations, and pdngen
+  refused the kit's VIA56 and VIA67 in their place. Routing to
   convergence is not done.
 - Any repair that adds a cell after routing sends the router back to a full pass, so hold
   (-22 ps at FF on extracted wires) and slew must be repaired before routing with margin.
