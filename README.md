@@ -20,7 +20,8 @@ strap.
 SIGNOFF FAIL (runs/r5_plan_grid_routed.rst; every failing item stands in
 `signoff/pending`). R5 is the first GDS on the plan's power grid. Its routing was stopped
 after two passes with 6,095 router violations, hold misses by 22 ps at FF after routing,
-slew by 50 ps at 58 pins, and static IR drop is 9.3% against 3%. The late-update ECO has not been started.
+slew by up to 50 ps at 58 pins, and static IR drop is 9.3% against 3%. The late-update
+ECO has not been started.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -113,8 +114,7 @@ These stand in `signoff/pending` with their figures, or are not done yet:
 - Routing stops after two passes (about two hours on 12 threads). The single-cut rail
   stacks cut M3 shorts from 4,663 to 346 in the first pass, but their square M6 pads are
   wide metal under the kit's table and left 2,814 M6 spacing violations, and pdngen
-  refused the kit's VIA56 and VIA67 in their place. Routing to
-  convergence is not done.
+  refused the kit's VIA56 and VIA67 in their place. Routing to convergence is not done.
 - Any repair that adds a cell after routing sends the router back to a full pass, so hold
   (-22 ps at FF on extracted wires) and slew must be repaired before routing with margin.
   The repair stage on the routed database only swaps flavours.
