@@ -196,8 +196,12 @@ Not done
 --------
 
 Routing to convergence, hold and slew repair before routing with the margin measured
-here, the M6 pads of the rail stacks, M8 straps over the logic for IR, and the views of
-R5 (``make views`` was started and then stopped when the final database was rebuilt).
+here, the M6 pads of the rail stacks, and M8 straps over the logic for IR.
+
+The views were built from the second run's database after it (``make views``, one
+session a corner). The three Liberty models give 785, 594 and 484 ps from ``clk`` to
+``rsp_data[0]`` rising (first table entry) at SS, TT and FF, so each holds its own
+corner's delays. Nothing else in them was checked.
 
 IR drop was measured on the plan's grid for the first time. The worst points are the
 macros again (65.4 mV at the erasure map's macro, 64.3 mV on VSS at column 19's), but the
