@@ -6,7 +6,7 @@ THREADS := 4
 # The stages from the clock tree on take 8 threads: they are most of the run and scale well.
 ROUTE_THREADS := 8
 OPENROAD_LATE := openroad -threads $(ROUTE_THREADS) -no_init -exit
-DETAIL_ROUTE_THREADS := 12
+DETAIL_ROUTE_THREADS := 8
 SIGNOFF_JOBS ?= 8
 PYTHON_EXE ?= python3
 BUILD_DIR ?= build/$(DESIGN)
@@ -105,7 +105,7 @@ $(B)/6_cts.odb: $(B)/hash/cts.sha
 $(B)/7_groute.odb: $(B)/hash/groute.sha
 	$(OPENROAD_LATE) -log $(B)/logs/7_groute.log flow/global_route.tcl
 
-# Detailed routing is half the run and has the machine nearly to itself: 12 threads, since at 14 it held 42 GB of 48.
+# Detailed routing is half the run. At 12 threads run R5 held 37 GB, and 8 leave room for a second job.
 $(B)/8_route.odb: $(B)/hash/route.sha
 	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_route.log flow/detail_route.tcl
 
@@ -143,6 +143,15 @@ $(B)/views/$(DESIGN)_%.lib: $(B)/6_final.odb flow/views.tcl
 # Supply entry points for the static IR run, from the power grid
 power-sources: $(B)/3_pdn.odb
 	ODB=$< $(OPENROAD) -log $(B)/logs/power_sources.log scripts/power_sources.tcl
+
+# Static drop of a database before routing, with the instance powers of an earlier sign-off run's power report
+IR_ODB ?= $(B)/5_place.odb
+IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+
+.PHONY: ir-estimate
+ir-estimate:
+	ODB=$(IR_ODB) POWER=$(IR_POWER) REPORT=$(B)/reports/ir_estimate.rpt $(OPENROAD) -log $(B)/logs/ir_estimate.log \
+	  scripts/ir_estimate.tcl
 
 # Sign-off from a clean checkout: the flow to GDS, the views, the whole sign-off run and the project's own checks
 signoff: $(B)/6_final.gds views

@@ -943,55 +943,101 @@ during shift. In the shift mode both clocks run at 10 ns.
 Power grid
 ==========
 
-Standard-cell rails run on M1 and M2 along every row. Straps use M8 (horizontal) and
-M9 (vertical) only, and signals keep M1 to M7. Via stacks connect the M9 straps down to
-the M2 rails and to the macros' M4 power pins. A stack to a rail has one cut on each via
-layer, so it takes a single M3 track. Stacks as wide as the strap closed about 11 M3 tracks
-at every rail below it, and most of the routing violations of run R3 were on M2 and M3. The M9 straps are the block's supply
-pins, where the chip's grid lands.
+Standard-cell rails run on M1 and M2 along every row. Vertical M5 straps (0.12 µm, a
+VDD and VSS pair every 4.8 µm) take the rails up, and M8 (horizontal, 2.0 µm, a pair
+every 5.4 µm) and M9 (vertical, 1.2 µm, a pair every 4.8 µm) form one mesh over the
+whole strip, logic and macros alike. M8 and M9 carry nothing but power, and signals keep
+M1 to M7. Each M5 pair is centred on a pin channel (the floorplan spaces the channels by
+whole M5 pitches), because the rows in a channel are too short to reach any other strap.
+The macros' M4 supply stripes run east to west under the M5 straps and are joined to
+them at every crossing. The M9 straps are the block's supply pins, where the chip's grid
+lands.
 
-The limit is a static drop of 3% on each rail. We budget against the slow-corner supply
-of 0.63 V, 18.9 mV, with 2.5 mW per data macro, 5 mW for the tag macro, 1 mW for the
-map and about 40 mW for the logic (estimate, to be replaced by the power from the
-workload activity). The resistances come from the kit's layer RC table (M1 70.4 Ω/µm,
-M2 46.2 Ω/µm, M4 20.3 Ω/µm at minimum width, V2 and V3 17.2 Ω, V4 and V5 11.8 Ω,
-V6 and V7 8.2 Ω, V8 6.3 Ω per cut).
+The vias are:
 
-The densest logic is the decode block, with about 17 mW of the logic power in its
-5,000 µm², or 3.4 µW/µm² (estimate). A VDD rail feeds 0.54 µm of row height, so it
-carries j = 3.4 × 0.54 / 0.63 = 2.9 µA per µm. M1 and M2 together give r = 27.9 Ω/µm,
-and a single-cut stack from M9 to M2 is 80.7 Ω. With stacks every *P* along a rail the
-drop is j·r·P²/8 in the rail plus j·P·80.7 Ω in the stack. Allowing a third of the
-budget (6.3 mV) for the two gives P of at most 15 µm.
+====================  ==========================================  ==========================
+from and to           where                                       cuts
+====================  ==========================================  ==========================
+M1 to M2              along every rail                            one row
+M2 to M5              every rail under an M5 strap                3, 2 and 2 on V2, V3, V4
+M4 to M5              every macro stripe under an M5 strap        2
+M5 to M8              every M5 strap under an M8 strap of its     2 on each of V5, V6, V7,
+                      net                                         along the strap
+M8 to M9              every crossing                              array at 0.114 µm pitch
+====================  ==========================================  ==========================
 
-We use narrow M9 straps (0.4 µm) in VDD and VSS pairs every 4.8 µm, well inside that
-bound, so that every macro has at least one pair over it (the 8.36 µm map included)
-and each stack carries little current. Over the macros, where no rail runs, M8 straps
-(0.8 µm, a pair every 5.4 µm) tie the M9 straps together. At 4.8 µm the rail drops
-0.3 mV and the stack 1.2 mV (estimate).
+The rails do not reach the mesh by stacks of their own. Run R5 had a single-cut stack from
+every rail to M9, and each stack left a 0.054 µm M6 pad, which is wide metal under the
+kit's spacing table (0.072 µm). With a pad every 0.27 µm up the rows, 70 to 85% of the M6
+tracks met one every 4.8 µm, and routing left 2,814 M6 spacing violations. The M5 to M8
+stacks leave about 4,100 such pads in all, each closing about four M6 tracks where an
+M8 strap runs above.
 
-A data macro draws 4.0 mA through 56 VDD stripes on M4, 71 µA each. Three strap pairs
-cross it, so each stack from M9 to M4 (46.3 Ω) carries about 24 µA and drops 1.1 mV,
-and the stripe between stacks (about 5 Ω/µm at its 0.096 µm width) adds about 0.1 mV.
-The tag macro draws 7.9 mA through 62 stripes with six pairs across it, about 1.0 mV.
+Budget
+------
 
-==================================================  ============
-share of the drop (estimate)                        mV
-==================================================  ============
-rails between stacks, decode block                  0.3
-stack from M9 to the rails                          1.3
-stack from M9 to a data macro and its M4 stripe     1.2
-left for the M8 and M9 straps and the supply entry  17.3 or more
-limit                                               18.9
-==================================================  ============
+The limit is 3% of each rail at the corner where the static analysis runs, typical at
+0.7 V, so 21 mV. We keep 2 mV of it for the late kit update, which raises the logic's
+power on a grid that is frozen by then, and design for 19 mV.
 
-The M8 and M9 share depends on where the supply enters the straps. For the static IR
-run we take the chip's supply to land on the M9 straps from bumps on a 50 µm grid for
-each rail, VDD and VSS 25 µm apart along the strip, in two rows 50 µm apart, each bump
-feeding the straps of its net under a 16 µm pad. This is an assumption about the chip's
-bump plan, not a figure from it. ``scripts/power_sources.tcl`` writes those entry
-points into ``signoff/lopburi_bank.power.toml`` from the power grid, and ``make
-signoff`` fails if the committed file differs from the one it writes.
+Resistance per square comes from the kit's layer table, which gives ohms per micron at
+minimum width in kilohms: M1 1.27, M2 0.83, M3 0.65, M4 0.49, M5 0.46, M6 0.38 and M7
+0.40 Ω/sq. The table gives nothing for M8 and M9, and we take M7's 0.40 Ω/sq for both
+(the extraction rules give 0.34 and 0.36). A 2.0 µm M8 strap is therefore 0.20 Ω/µm and
+a 0.12 µm M5 strap 3.9 Ω/µm. A cut is 17.2 Ω on V1 to V3, 11.8 Ω on V4 and V5, 8.2 Ω
+on V6 and V7 and 6.3 Ω on V8, so the M5 to M8 stack is 14.1 Ω and the M2 to M5 stack
+20.2 Ω.
+
+The power is the workload's, measured on run R5's routed netlist by sign-off: 158.3 mW,
+or 226 mA in each rail. The macros take 124.5 mW of it, 68.5 mW from their models on the
+workload and the 56 mW of the specification's figures (2.5 mW per data macro, 5 mW for
+the tag macro, 1 mW for the map), which the analysis adds to each macro. The logic takes
+33.7 mW.
+
+============================================  ===========  =========================================
+part                                          mV           basis
+============================================  ===========  =========================================
+M8 along the strip, 25 µm to the midpoint     1.4          0.43 mA/µm of strip on 19 straps
+between bumps                                              of 2.0 µm (0.011 Ω/µm), I·R·L/2
+M8 at a strip end, 36 µm past the last bump   2.9          same, the worst bump phase below
+M9 from an entry point to the M8 straps       2 to 3       3.6 mA an entry point, 1.2 µm strap
+M5 to M8 stack over a data macro              4.0          8.0 mA over about 28 stacks
+M5 to M8 stack over the erasure map           5.2          5.9 mA over 16 stacks (two VDD straps
+                                                           cross it)
+M5 strap and M2 to M5 stack in the logic      under 1      about 16 µA a stack, five times that
+                                                           at the clock buffers
+rails between M5 straps                       0.1          4.8 µm apart
+sum at the erasure map, strip end apart       about 13
+reserve for the late update                   2
+limit                                         21
+============================================  ===========  =========================================
+
+We checked the method against run R5 first. ``scripts/ir_estimate.tcl`` runs the static
+analysis on a database with the instance powers of a power report and the entry points of
+``signoff/lopburi_bank.power.toml``. On R5's routed database with R5's own power it gives
+65.4 mV (9.35%) on VDD at the erasure map and 64.3 mV (9.19%) on VSS at column 19's macro,
+as sign-off did. With the grid above built on R5's placement and the same power it gives
+14.6 mV (2.09%) on VDD at the erasure map, 10.2 mV (1.46%) on VSS at column 19's macro,
+and at most 9.1 mV in the logic, whose mean is 3.8 mV. The M8 pitch was set by that
+comparison: at 10.8 µm the erasure map dropped 23.1 mV, and four cuts a layer in the M5
+to M8 stacks instead of two gave 16.8 mV. Wider M9 straps (2.0 µm) gained little
+(21.7 mV at the 10.8 µm pitch).
+
+Supply entry points
+-------------------
+
+The chip's supply is taken to land from bumps on a 50 µm grid for each rail, VDD at 12.5
+µm plus multiples of 50 µm along the strip and VSS 25 µm after it, in two rows 25 µm
+above and below the strip's centre line, each bump over a 16 µm pad. A bump feeds every
+M9 strap of its net under its pad, at the crossing with the net's M8 strap nearest the
+bump row, because the static analysis attaches a point source only to a node of the mesh
+(a point between two M8 straps was left unconnected without a warning). This is an
+assumption about the chip's bump plan, not a figure from it, and the integration notes
+state it as what the block needs. In it the last VSS bump lies 36 µm from the east end
+and the first 37.5 µm from the west end, which is the worst bump phase of the table.
+``scripts/power_sources.tcl`` writes the entry points into
+``signoff/lopburi_bank.power.toml`` from the power grid, and ``make signoff`` fails if the
+committed file differs from the one it writes.
 
 Threshold voltage and kit update
 ================================

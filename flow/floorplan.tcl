@@ -125,14 +125,14 @@ set x [expr {$x + $tag_width + $request_gap}]
 place_on_tracks $map_macro $x [expr {$m + ($core_height - $map_height) / 2}] R0
 set x [expr {[[$map_macro getBBox] xMax] / double($dbu) + $back_gap}]
 
-# Every pin channel holds one VDD and one VSS strap on M9, so the pair pitch is a multiple of the strap pitch and
+# Every pin channel holds one VDD and one VSS strap on M5, so the pair pitch is a multiple of the strap pitch and
 # the east side starts a whole number of strap pitches from the west side.
 set pair_pitch [expr {2 * $column_width + $pin_channel + $back_gap}]
-if {abs($pair_pitch / $strap_pitch_m9 - round($pair_pitch / $strap_pitch_m9)) > 1e-6} {
-  utl::error FLW 4 "the column pair pitch $pair_pitch um is no multiple of the M9 strap pitch $strap_pitch_m9 um"
+if {abs($pair_pitch / $strap_pitch_m5 - round($pair_pitch / $strap_pitch_m5)) > 1e-6} {
+  utl::error FLW 4 "the column pair pitch $pair_pitch um is no multiple of the M5 strap pitch $strap_pitch_m5 um"
 }
 set west_start $x
-set east_start [expr {$x + floor(($side_width + $decode_width) / $strap_pitch_m9) * $strap_pitch_m9}]
+set east_start [expr {$x + floor(($side_width + $decode_width) / $strap_pitch_m5) * $strap_pitch_m5}]
 foreach side [list $west_columns $east_columns] start [list $west_start $east_start] {
   set x $start
   foreach {first second} $side {

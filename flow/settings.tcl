@@ -118,12 +118,21 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Power grid
-set strap_width_m8 0.8
+# The M5 straps take the rails up to the M8 and M9 mesh. Their pair pitch also spaces the pin channels, whose short
+# rows need a pair of their own.
+set strap_width_m5 0.12
+set strap_spacing_m5 0.072
+set strap_pitch_m5 4.8
+# M8 straps are at the widest the kit allows.
+set strap_width_m8 2.0
 set strap_pitch_m8 5.4
-set strap_width_m9 0.4
+set strap_width_m9 1.2
 set strap_pitch_m9 4.8
 set strap_spacing 0.4
 set cut_pitch 0.114
+# Two cuts a layer along the M5 strap from M5 to M8, so that each M6 and M7 pad stays below a quarter micron
+set stack_cut_pitch 0.08
+set stack_cut_rows 2
 
 # Scan
 set scan_chains 24
@@ -146,4 +155,4 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* XOR
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set supply_layers {M1 M2 M8 M9}
+set supply_layers {M1 M2 M5 M8 M9}

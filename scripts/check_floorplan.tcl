@@ -361,7 +361,7 @@ if {$off_chain > 10} {
   fail "[expr {$off_chain - 10}] more flops are on no chain"
 }
 
-# Routing layers: signals on M1 to M7, supplies on the rails and M8 and M9
+# Routing layers: signals on M1 to M7, supplies on the rails, M5, M8 and M9
 lassign [split $signal_layers -] low high
 if {[[$tech findLayer $high] getRoutingLevel] > 7 || [[$tech findLayer $low] getRoutingLevel] < 1} {
   fail "signal layers $signal_layers leave M1 to M7"

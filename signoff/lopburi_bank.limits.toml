@@ -81,3 +81,10 @@ min = 17.6
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 12
+
+# Outline, fixed at RTL freeze: 48% starting utilisation at 5:1 gives a die of
+# 523.80 x 104.76 um (54,873.3 um2). The ECO keeps it.
+[[goal]]
+figure = "die_area_um2"
+min = 54872
+max = 54875
