@@ -837,41 +837,69 @@ cycle.
 Clocks and crossings
 ====================
 
-``clk`` (0.909 ns) enters at the west end. Its tree runs from the pin to a root at the
-centre of the strip and spreads from there to both halves. The root at the centre
-halves the longest distance from root to leaf, from the length of the strip to about
-half of it, which keeps skew and insertion delay balanced between the west end, where
-the address broadcast starts, and the columns and decode block, where it and the
-syndrome trees end. The macros' clock pins are leaves of the same tree as the
-registers.
+``clk`` (0.909 ns) enters at the west end. A trunk of ``BUFx16f`` buffers (stages of
+about 100 µm) carries it along the north band to a root buffer (``BUFx24``) midway
+between the outermost taps, about 284 µm from the west edge. From the root, twelve
+branches of equal length, each of seven ``BUFx16f`` buffers over six 40 µm stages, reach
+one tap for each region: the west end, the ten column pairs and the decode block. A
+branch to a near tap makes up its length by turning back or stepping in y, so every tap
+sees the same number of stages and the same length of wire. A repeated spine with taps
+along it would not do. Its far column pair's tap would come 50 to 60 ps after the decode
+block's at SS, and that lag falls on the syndrome trees, which launch in the far
+columns and capture in the decode block.
 
-The tree is built in four steps (``flow/clock_tree.tcl``):
+The regions are found from the macros (``flow/clock_tree.tcl``). Each data macro in MY
+faces a partner in R0 across their pin channel, and the two make a column pair. The
+widest gap between pairs is the decode block, and everything west of the first pair is
+the west end. Below each tap:
 
-#. A clock gate whose registers spread more than 60 µm along the strip is cloned, so
-   that each copy clocks one stretch. The fill data gates span about 290 µm, and their
-   own trees below the gate would otherwise be deep enough that the tree builder delays
-   every other register to match. The clones share the gate's enable and test enable.
-#. The root buffer (``BUFx16f``) is placed at the centre of the core, and the tree
-   builder works below it with ``BUFx4`` to ``BUFx12``, its wires estimated on M5.
-#. The macros are taken off the clock before the tree is built. Each then gets a
-   ``BUFx4`` of its own beside the nearest register leaf of the ungated tree, driven
-   from that leaf's input, so it sees the registers' latency without loading a leaf.
-#. The branches are trimmed. The tree builder balances the gated branches against the
-   ungated tree only roughly. In the first tree the branches' mean latencies at SS
-   spread from 584 to 705 ps while the registers of one branch lay within a few ps of
-   each other. Each clock gate, ungated leaf and macro buffer therefore gets a chain of
-   ``BUFx2`` at its clock input that brings its mean latency to that of the latest
-   branch, in steps of about 18 ps. That took the registers' latencies at SS from 580 to
-   730 ps down to 707 to 748 ps, for about 2,000 buffers.
+* sub-taps (``BUFx12``) each serve up to ten leaves within 60 µm, and a tap with many
+  sub-taps gets more tap buffers beside it, so that none drives more than eight;
+* every clock gate is cloned so that each copy (``ICGx3``) clocks at most 16 registers
+  of one region within 24 µm, placed among them;
+* ungated registers hang on ``BUFx3`` leaves of the same size rule, because ``BUFx3``
+  has the same delay table at SS as ``ICGx3``, so gated and ungated leaves come out
+  level;
+* each macro's clock pin gets a ``BUFx8`` at its column's tap, driven from the tap's
+  input, so that the macro is clocked about 110 ps before its registers at SS. The
+  macros' inputs need about 50 ps of hold by their timing views, and the early clock
+  gives that without delay chains, while their setup slack before repair stays above
+  650 ps.
+
+The trunk, branch, tap and sub-tap buffers are fixed once legalised, so that later
+placement keeps the stages equal. ``clock_tree_synthesis`` builds only the ``pclk``
+tree. We tried it below the taps first. With the tap and gated nets listed, gated
+registers came about 170 ps after the ungated ones on the same tap, and with the gates
+driving their registers directly its depth differed by region (the decode block about
+60 ps early).
+
+============================================  ==================  ==================
+measure (``scripts/clock_report.tcl``, after  run R5 (builder     this tree on the
+the timing repair of the tree stage)          and trim chains)    same placement
+============================================  ==================  ==================
+register latency at SS, min / mean / max      703 / 734 / 752 ps  456 / 492 / 511 ps
+spread of the regions' mean latencies at SS   3.8 ps              18.3 ps
+clock buffers (of them trim)                  4,059 (1,880)       475 (0)
+clock gates                                   328                 1,287
+hold buffers after the tree stage             10,383              4,876
+============================================  ==================  ==================
+
+The tree aims at about 400 ps at SS and reaches 492 ps, since each stage costs 25 to
+30 ps at SS and the trunk and the branches take about 190 ps each. Within a region the
+registers spread over 25 to 49 ps, from the differing sub-tap wires and from leaves that
+drive anywhere from 1 to 16 registers.
 
 Hold is repaired at FF after the tree and again after global routing. At 5% OCV on a
-tree of about 800 ps at SS, about 8,000 pins missed hold by up to 73 ps after the first
-tree (scan inputs, port inputs, macro write data and address), more than
-``repair_timing`` could take in reasonable time. ``flow/hold_delay.tcl`` therefore puts
-a chain of ``BUFx2`` (about 12 ps at FF and 22 ps at SS a stage) right before each such
-pin, as many stages as the miss needs but never more SS delay than the pin's setup
-slack allows, and ``repair_timing`` mends what is left. The ``HB`` delay cells would
-need fewer stages, but they are below x1 drive, which the late kit update bans.
+long tree many pins miss hold (scan inputs, port inputs, macro write data and address),
+more than ``repair_timing`` can take in reasonable time. ``flow/hold_delay.tcl``
+therefore puts a chain of ``BUFx2`` (about 12 ps at FF and 22 ps at SS a stage) right
+before each such pin, as many stages as the miss needs but never more SS delay than the
+pin's setup slack allows, and ``repair_timing`` mends what is left. After global routing
+the chains aim 15 ps past zero, because any cell added after detailed routing costs the
+router a full pass, and run R5's extracted hold at FF came out 22 ps below global
+route's estimate. The ``HB`` delay cells would need fewer stages, but they are below x1
+drive, which the late kit update bans. Most of the remaining hold buffers are on the
+``cmd_fill`` inputs, whose 512 bits each feed both fill slots.
 
 The latency itself costs nothing at the ports, because their budgets count from the
 mean clock arrival at the registers. A clock gate's own clock input stays earlier than
@@ -881,14 +909,15 @@ against a register-to-register path.
 ``pclk`` (5 ns, asynchronous to ``clk``) serves only the APB logic at the west end, so
 its tree stays there.
 
-Integrated clock gates (``ICGx1_ASAP7_75t_L``) sit on every wide pipeline register
+Integrated clock gates (``ICGx1_ASAP7_75t_L`` from synthesis, ``ICGx3`` once the tree
+clones them) sit on every wide pipeline register
 (fill data, DQ and data pipeline, PRE, DEC, VAL, response data) and are enabled by the
 valid of that stage. The two fill slots of the issue queue are the exception. The slot
 that is next to be written takes ``cmd_fill`` at every edge while ``cmd_ready`` is high,
 whether a command comes or not, so that its gate's enable comes from registers only.
 With ``cmd_valid`` and the op in the enable, the path from the ports to the gate's clones
-along the strip missed setup by 628 ps after the first clock tree (run R1). Their test enable is ``scan_en``, so every gated clock runs during
-scan shift.
+along the strip missed setup by 628 ps after the first clock tree (run R1). Their test
+enable is ``scan_en``, so every gated clock runs during scan shift.
 
 ``pclk`` and ``clk`` meet only at the following crossings. The first flop of every
 synchroniser is named ``sync_stage1`` and is left out of the scan chains.

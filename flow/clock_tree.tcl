@@ -1,4 +1,5 @@
-# Clock tree of lopburi_bank: clock gate clones, the root buffer, the tree and the macros' clock pins
+# Clock tree of lopburi_bank: a trunk to the middle of the strip, branches of equal length to a tap for each region,
+# then sub-taps and leaves
 source flow/settings.tcl
 source flow/late_settings.tcl
 
@@ -10,303 +11,472 @@ set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
-# Clock gate clones
-# A gate whose registers spread along the strip (the fill data stages span about 290 um) would need a long tree
-# of its own below it, and the tree builder then delays every other register to match. Each such gate is cloned
-# so that every copy clocks the registers of one stretch of the strip, with the same enable and test enable.
-proc sink_x {iterm} {
-  return [lindex [[$iterm getInst] getLocation] 0]
+proc by_x {a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }
-set gate_span_dbu [expr {round($clock_gate_span * $dbu)}]
-set clones 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set sinks [lsort -command {apply {{a b} {expr {[sink_x $a] - [sink_x $b]}}}} \
-    [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-  if {[sink_x [lindex $sinks end]] - [sink_x [lindex $sinks 0]] <= $gate_span_dbu} continue
-  set groups {}
-  set group {}
-  foreach iterm $sinks {
-    if {[llength $group] && [sink_x $iterm] - [sink_x [lindex $group 0]] > $gate_span_dbu} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $iterm
+
+proc pin_x {iterm} {
+  return [lindex [$iterm getAvgXY] 1]
+}
+
+# Regions along the strip
+# Each data macro in MY faces a partner in R0 to its east across their pin channel, and the two make a column pair.
+# The widest gap between two pairs holds the decode block, and the west end lies west of the first pair.
+set data_macros [lsort -command by_x [lmap inst [$block getInsts] \
+  {expr {[[$inst getMaster] getName] eq $data_master ? $inst : [continue]}}]]
+set pairs {}
+foreach {west east} $data_macros {
+  if {$east eq "" || [$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+    utl::error FLW 36 "data macro [$west getName] has no partner facing it from the east"
   }
-  lappend groups $group
+  regexp {\d+} [$west getName] west_column
+  regexp {\d+} [$east getName] east_column
+  lappend pairs [dict create name "columns $west_column $east_column" lo [[$west getBBox] xMin] \
+    hi [[$east getBBox] xMax]]
+}
+set decode_after 0
+for {set index 1} {$index < [llength $pairs]} {incr index} {
+  set gap [expr {[dict get [lindex $pairs $index] lo] - [dict get [lindex $pairs $index-1] hi]}]
+  set widest [expr {[dict get [lindex $pairs $decode_after+1] lo] - [dict get [lindex $pairs $decode_after] hi]}]
+  if {$gap > $widest} {
+    set decode_after [expr {$index - 1}]
+  }
+}
+set regions [list [dict create name "west end" lo [$core xMin] hi [dict get [lindex $pairs 0] lo]]]
+set last [expr {[llength $pairs] - 1}]
+for {set index 0} {$index <= $last} {incr index} {
+  set pair [lindex $pairs $index]
+  if {$index > 0 && $index != $decode_after + 1} {
+    dict set pair lo [expr {([dict get [lindex $pairs $index-1] hi] + [dict get $pair lo]) / 2}]
+  }
+  if {$index == $last} {
+    dict set pair hi [$core xMax]
+  } elseif {$index != $decode_after} {
+    dict set pair hi [expr {([dict get $pair hi] + [dict get [lindex $pairs $index+1] lo]) / 2}]
+  }
+  lappend regions $pair
+  if {$index == $decode_after} {
+    lappend regions [dict create name "decode block" lo [dict get $pair hi] \
+      hi [dict get [lindex $pairs $index+1] lo]]
+  }
+}
+
+proc region_of {x} {
   set index 0
-  foreach group [lrange $groups 1 end] {
+  foreach region $::regions {
+    if {$x < [dict get $region hi]} {
+      return $index
+    }
     incr index
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
-    $clone_net setSigType CLOCK
-    [$clone findITerm GCLK] connect $clone_net
-    set x_sum 0
-    set y_sum 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] x y
-      incr x_sum $x
-      incr y_sum $y
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
-    $clone setPlacementStatus PLACED
-    incr clones
+  }
+  return [expr {$index - 1}]
+}
+
+# Clock sinks
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set registers {}
+set gates {}
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } elseif {[string match ICG* $master_name]} {
+    lappend gates $inst
+  } elseif {[regexp {^(DFF|SDF)} $master_name]} {
+    lappend registers $iterm
+  } else {
+    utl::error FLW 37 "clk reaches [$inst getName] ($master_name), which is no register, clock gate or macro"
   }
 }
-utl::info FLW 31 "$clones clock gate clones"
-detailed_placement
 
-# Macro clock pins
-# The tree builder would give the 22 macros a tree of their own, balanced apart from the registers'. They are taken
-# off the clock net here and joined to the nearest register leaf after the tree is built.
-set macro_clock_pins {}
+# Leaves
+# Every register hangs on a leaf: a clock gate for the gated registers, and for the others a buffer whose delay table
+# matches the gate's. A leaf clocks at most clock_leaf_size registers of one region within clock_leaf_span um (half
+# the perimeter of their box), in groups made by halving at the median along the longer side.
+proc pin_xy {iterm} {
+  return [lrange [$iterm getAvgXY] 1 2]
+}
+
+proc halves {iterms limit span} {
+  set xs [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_xy $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && $width + $height <= $span || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [pin_xy $a] $axis] - [lindex [pin_xy $b] $axis]}
+  }} $axis] $iterms]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [halves [lrange $sorted 0 $middle-1] $limit $span] [halves [lrange $sorted $middle end] $limit $span]]
+}
+
+proc middle_of {iterms} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  return [list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]]
+}
+
+# Clock gates
+# A gate keeps its first group and is cloned, with the same enable and test enable, for each of the others.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set leaf_span [expr {round($clock_leaf_span * $dbu)}]
+set leaves {}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set by_region {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      utl::error FLW 38 "clock gate [$gate getName] drives [[$iterm getInst] getName], which is no register"
+    }
+    dict lappend by_region [region_of [pin_x $iterm]] $iterm
+  }
+  set index 0
+  dict for {region iterms} $by_region {
+    foreach group [halves $iterms $clock_leaf_size $leaf_span] {
+      if {$index == 0} {
+        set copy $gate
+        $gate swapMaster $gate_master
+      } else {
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+        foreach pin {ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr clones
+      }
+      $copy setLocation {*}[middle_of $group]
+      $copy setPlacementStatus PLACED
+      dict lappend leaves $region [$copy findITerm CLK]
+      incr index
+    }
+  }
+}
+utl::info FLW 31 "[llength $gates] clock gates and $clones clones in $clock_gate_cell"
+
+# Ungated registers
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set ungated {}
+foreach iterm $registers {
+  dict lappend ungated [region_of [pin_x $iterm]] $iterm
+}
+set leaf_buffers 0
+dict for {region iterms} $ungated {
+  foreach group [halves $iterms $clock_leaf_size $leaf_span] {
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_buffers]
+    set net [odb::dbNet_create $block clock_leaf_${leaf_buffers}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[middle_of $group]
+    $buffer setPlacementStatus PLACED
+    dict lappend leaves $region [$buffer findITerm A]
+    incr leaf_buffers
+  }
+}
+utl::info FLW 44 "[llength $registers] ungated registers on $leaf_buffers leaf buffers"
+
+# Bands for the trunk and branches
+# The buffers stand in the band between the macros and the core edge on the side of the clk pin, on a line along its
+# macro side. A branch that needs to can turn within the band or cross over the macros to the other band.
+set macro_low [$core yMax]
+set macro_high [$core yMin]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  lappend macro_clock_pins $iterm [$iterm getNet]
-  $iterm disconnect
+  set macro_low [expr {min($macro_low, [[$inst getBBox] yMin])}]
+  set macro_high [expr {max($macro_high, [[$inst getBBox] yMax])}]
+}
+set halo [expr {round([lindex $macro_halo 1] * $dbu)}]
+set margin [expr {round($clock_band_margin * $dbu)}]
+set north [list [expr {$macro_high + $halo + $margin}] [expr {[$core yMax] - $margin}]]
+set south [list [expr {[$core yMin] + $margin}] [expr {$macro_low - $halo - $margin}]]
+set port_y [expr {([[$clock_port getBBox] yMin] + [[$clock_port getBBox] yMax]) / 2}]
+if {$port_y > ([$core yMin] + [$core yMax]) / 2} {
+  set band_y [lindex $north 0]
+  set inward 1
+  set wiggle [expr {[lindex $north 1] - [lindex $north 0]}]
+  set crossing [list [expr {$band_y - [lindex $south 1]}] [expr {$band_y - [lindex $south 0]}]]
+} else {
+  set band_y [lindex $south 1]
+  set inward -1
+  set wiggle [expr {[lindex $south 1] - [lindex $south 0]}]
+  set crossing [list [expr {[lindex $north 0] - $band_y}] [expr {[lindex $north 1] - $band_y}]]
 }
 
-# Root buffer at the middle of the strip
-# clk enters at the west end. The wire from the port to the middle carries no sink, so the tree below the root
-# buffer starts at one point for both halves.
-set core [$block getCoreArea]
-set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set clock_net [[$block findBTerm clk] getNet]
-set root_master [[ord::get_db] findMaster $clock_root_buffer]
-set root [odb::dbInst_create $block $root_master clock_root]
-set root_net [odb::dbNet_create $block clock_root_net]
-set ::root_net $root_net
-$root_net setSigType CLOCK
-foreach iterm [$clock_net getITerms] {
-  set net_pins($iterm) 1
+proc fits {height} {
+  expr {$height <= $::wiggle || ($height >= [lindex $::crossing 0] && $height <= [lindex $::crossing 1])}
 }
-foreach iterm [array names net_pins] {
-  $iterm disconnect
-  $iterm connect $root_net
-}
-[$root findITerm A] connect $clock_net
-[$root findITerm Y] connect $root_net
-$root setLocation $root_x $root_y
-$root setPlacementStatus PLACED
 
-# Tree
-# Clock wires are estimated on M5, the middle of the clock layers, instead of the kit's generic clock RC.
-set_wire_rc -clock -layer $clock_wire_layer
-# The builder counts each clock gate's own tree as insertion delay and builds the gates a tree apart from the
-# registers'. With -no_insertion_delay the gates became sinks beside the registers under the same leaves, and a
-# trim chain at such a leaf then delayed the gates' branches twice: in run R3, 6,469 data pins missed hold at FF
-# by up to 152 ps, against 2,435 by up to 57 ps with the builder's split.
-clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable \
-  -repair_clock_nets -dont_use_dummy_load
+# Taps
+# Each tap stands at the middle of its region's leaves, moved off any macro to the nearer side.
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set tap_x {}
+set tap_y {}
+for {set region 0} {$region < [llength $regions]} {incr region} {
+  if {![dict exists $leaves $region]} {
+    utl::error FLW 39 "region [dict get [lindex $regions $region] name] has no clocked register"
+  }
+  lassign [middle_of [dict get $leaves $region]] x y
+  foreach box $macro_boxes {
+    if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $halo - $margin : [$box xMax] + $halo}]
+    }
+  }
+  lappend tap_x $x
+  lappend tap_y $y
+}
+set root_x [expr {([tcl::mathfunc::min {*}$tap_x] + [tcl::mathfunc::max {*}$tap_x]) / 2}]
 
-# Macros on the register tree
-# Each macro clock pin gets a buffer of its own beside the nearest register leaf of the ungated tree. It is driven
-# from some levels above that leaf, never above the root buffer, so that it starts early enough for the advance
-# that the trim below gives the macros, without loading the leaf's registers. In run R3 one level left 17 of 22
-# macros later than their target; two left 6, but the longer wire from the higher net to the buffer took back
-# the gain, and 3,044 data pins missed hold against 2,435.
-proc on_root_tree {inst root_net} {
-  while {1} {
-    set input_net [[$inst findITerm A] getNet]
-    if {$input_net eq $root_net} {
-      return 1
-    }
-    set driver [$input_net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
+proc add_buffer {master name input x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if {$input ne "NULL"} {
+    [$buffer findITerm A] connect $input
   }
-}
-proc clocks_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DFF*} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} continue
-  if {[clocks_registers [[$inst findITerm Y] getNet]] && [on_root_tree $inst $root_net]} {
-    lappend leaves $inst
-  }
-}
-if {![llength $leaves]} {
-  utl::error FLW 30 "no register leaf on the ungated clock tree"
-}
-set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-set report [open $report_dir/cts_macro_clocks.rpt w]
-set index 0
-foreach {iterm old_net} $macro_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set tap_net [[$best findITerm A] getNet]
-  for {set level 0} {$level < $macro_tap_levels} {incr level} {
-    set parent [$tap_net getFirstOutput]
-    if {$parent eq "NULL" || $tap_net eq $root_net || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-      break
-    }
-    set tap_net [[[$parent getInst] findITerm A] getNet]
-  }
-  set buffer [odb::dbInst_create $block $macro_buffer_master clock_macro_$index]
-  set buffer_net [odb::dbNet_create $block clock_macro_net_$index]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $buffer_net
-  $iterm connect $buffer_net
-  $buffer setLocation {*}[$best getLocation]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
-  incr index
-  puts $report [format "%-50s %-24s %6.1f um" [[$iterm getInst] getName] [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  lappend ::structure_buffers $buffer
+  return $net
 }
-close $report
+set structure_buffers {}
 
-# Registers on the trunk
-# The builder now and then leaves a register on the net of a trunk buffer far from it: in run R4,
-# g_column[17].u_column.row_a[0]_reg sat 113 um from clkbuf_3_7_0, had 128 ps of clock slew at TT against 60,
-# and lay below no branch that the trim below could measure. Each such register moves to the nearest leaf buffer of
-# the ungated tree.
-set leaf_buffers [lmap inst $leaves {expr {[string match clkbuf_leaf_* [$inst getName]] ? $inst : [continue]}}]
-set moved 0
-foreach trunk $leaves {
-  if {[string match clkbuf_leaf_* [$trunk getName]]} continue
-  foreach iterm [[[$trunk findITerm Y] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach leaf $leaf_buffers {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+# Trunk from the pin to the root
+set start_x [$core xMin]
+set rise [expr {abs($band_y - $port_y)}]
+set trunk_length [expr {$rise + $root_x - $start_x}]
+set stages [expr {int(ceil(double($trunk_length) / ($clock_trunk_stage * $dbu)))}]
+set net $clock_net
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set along [expr {double($trunk_length) * $stage / $stages}]
+  if {$along <= $rise} {
+    set x $start_x
+    set y [expr {$port_y + ($band_y > $port_y ? $along : -$along)}]
+  } else {
+    set x [expr {$start_x + $along - $rise}]
+    set y $band_y
+  }
+  set net [add_buffer $clock_trunk_buffer clock_trunk_$stage $net $x $y]
+}
+set root_net $net
+[[lindex $structure_buffers end] swapMaster [[ord::get_db] findMaster $clock_root_buffer]]
+
+# Branches of equal length
+# Every branch has the same number of stages and the same length of wire between them. A branch to a near tap takes
+# the length it lacks in steps that turn back, or that rise and fall by the same height within the band or across
+# the macros. steps returns {dx dy} for each stage, with the fewest steps away from the tap.
+proc steps {distance stage count} {
+  set sign [expr {$distance < 0 ? -1 : 1}]
+  set distance [expr {abs($distance)}]
+  set best ""
+  for {set slanted 0} {$slanted <= $count} {incr slanted 2} {
+    set straight [expr {$count - $slanted}]
+    for {set net_straight -$straight} {$net_straight <= $straight} {incr net_straight 2} {
+      for {set net_slanted -$slanted} {$net_slanted <= $slanted} {incr net_slanted 2} {
+        set rest [expr {$distance - $net_straight * $stage}]
+        if {$net_slanted == 0} {
+          if {abs($rest) > 0.5 || ($slanted > 0 && $::wiggle <= 0)} continue
+          set height [expr {min($stage, $::wiggle)}]
+          set run [expr {$stage - $height}]
+        } else {
+          set run [expr {double($rest) / $net_slanted}]
+          set height [expr {$stage - $run}]
+          if {$run < 0 || $height < 0 || ![fits $height]} continue
+        }
+        set forward_straight [expr {($straight + $net_straight) / 2}]
+        set forward_slanted [expr {($slanted + $net_slanted) / 2}]
+        set backward [expr {$count - $forward_straight - $forward_slanted}]
+        if {$best ne "" && $backward >= [lindex $best 0]} continue
+        set list {}
+        for {set index 0} {$index < $straight - $forward_straight} {incr index} {
+          lappend list [list [expr {-$sign * $stage}] 0]
+        }
+        for {set index 0} {$index < $slanted - $forward_slanted} {incr index} {
+          lappend list [list [expr {-$sign * $run}] [expr {$index % 2 ? -$height : $height}]]
+        }
+        for {set index 0} {$index < $forward_straight} {incr index} {
+          lappend list [list [expr {$sign * $stage}] 0]
+        }
+        set up [expr {($slanted - $forward_slanted) % 2}]
+        for {set index 0} {$index < $forward_slanted} {incr index} {
+          lappend list [list [expr {$sign * $run}] [expr {($index + $up) % 2 ? -$height : $height}]]
+        }
+        set best [list $backward $list]
       }
     }
-    if {$best eq ""} continue
-    $iterm disconnect
-    $iterm connect [[$best findITerm Y] getNet]
-    incr moved
+  }
+  return [lindex $best 1]
+}
+# The last stage of each branch drops from the band to its tap.
+set branch_length 0
+foreach x $tap_x y $tap_y {
+  set branch_length [expr {max($branch_length, abs($x - $root_x) + abs($y - $band_y))}]
+}
+set segments [expr {int(ceil(double($branch_length) / ($clock_branch_stage * $dbu)))}]
+while {1} {
+  set stage [expr {double($branch_length) / $segments}]
+  set plans {}
+  foreach x $tap_x y $tap_y {
+    set distance [expr {$x - $root_x}]
+    set last [expr {$stage - abs($y - $band_y)}]
+    set plan ""
+    foreach side [expr {$distance < 0 ? {-1 1} : {1 -1}}] {
+      set plan [steps [expr {$distance - $side * $last}] $stage [expr {$segments - 1}]]
+      if {$plan ne ""} {
+        lappend plan [list [expr {$side * $last}] last]
+        break
+      }
+    }
+    lappend plans $plan
+  }
+  if {[lsearch -exact $plans ""] < 0} break
+  incr segments
+  if {$segments > 4 * $branch_length / ($clock_branch_stage * $dbu) + 4} {
+    utl::error FLW 40 "no branch of [expr {$branch_length / $dbu}] um reaches every tap within the band"
   }
 }
-utl::info FLW 35 "$moved registers moved from trunk buffers to their nearest leaf"
+set tap_nets {}
+foreach region $regions x $tap_x y $tap_y plan $plans {
+  set label [string map {{ } _} [dict get $region name]]
+  set net [add_buffer $clock_branch_buffer clock_branch_${label}_0 $root_net $root_x $band_y]
+  set branch_x $root_x
+  set branch_y $band_y
+  set index 0
+  foreach step $plan {
+    incr index
+    set branch_x [expr {$branch_x + [lindex $step 0]}]
+    set height [lindex $step 1]
+    if {$height eq "last"} {
+      set branch_y $y
+    } else {
+      set branch_y [expr {$branch_y + (abs($height) <= $wiggle ? $inward : -$inward) * $height}]
+    }
+    if {$branch_x < [$core xMin] || $branch_x > [$core xMax]} {
+      utl::error FLW 43 "branch to [dict get $region name] leaves the core at [expr {$branch_x / $dbu}] um"
+    }
+    set master [expr {$index == $segments ? $clock_tap_buffer : $clock_branch_buffer}]
+    set name [expr {$index == $segments ? "clock_tap_$label" : "clock_branch_${label}_$index"}]
+    set net [add_buffer $master $name $net $branch_x $branch_y]
+  }
+  if {abs($branch_x - $x) > $dbu} {
+    utl::error FLW 41 "branch to [dict get $region name] ends at [expr {$branch_x / $dbu}] um, not at its tap"
+  }
+  lappend tap_nets $net
+}
+utl::info FLW 42 "trunk of [expr {$stages + 1}] buffers over [format %.1f [expr {double($trunk_length) / $dbu}]] um;\
+  [llength $regions] branches of $segments stages of [format %.1f [expr {$stage / $dbu}]] um from\
+  [format %.1f [expr {double($root_x) / $dbu}]] um"
 
-# Latency trim
-# The tree builder balances the 300 gated branches against the ungated tree only roughly: at SS the branches'
-# mean latencies spread over about 120 ps while the registers within a branch lie within a few ps. Each branch,
-# ungated leaf and macro buffer is therefore delayed by a chain of buffers at its input, so that its mean latency
-# comes to that of the latest one. The macros are brought to that latency less an advance: their inputs need 50 ps
-# of hold by their timing views, which would otherwise take a delay chain at each of about 1,700 macro inputs.
-# In run R3 the macro inputs kept 63 ps of setup slack at worst after this tree, before any repair.
+# Sub-taps
+# Each tap drives a level of sub-taps, each over at most clock_subtap_size leaves of its region. A region with many
+# sub-taps gets more tap buffers beside the first, driven by the same branch, so that every tap drives about
+# clock_tap_fanout sub-taps and the regions stay level.
+set subtap_span [expr {round($clock_subtap_span * $dbu)}]
+set subtaps 0
+set extra_taps 0
+dict for {region iterms} $leaves {
+  set inputs {}
+  foreach group [halves $iterms $clock_subtap_size $subtap_span] {
+    set net [add_buffer $clock_subtap_buffer clock_subtap_$subtaps NULL {*}[middle_of $group]]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend inputs [[lindex $structure_buffers end] findITerm A]
+    incr subtaps
+  }
+  set tap [[[lindex $tap_nets $region] getFirstOutput] getInst]
+  set count [expr {max(1, round(double([llength $inputs]) / $clock_tap_fanout))}]
+  set index 0
+  foreach group [halves $inputs [expr {int(ceil(double([llength $inputs]) / $count))}] [expr {2 * [$core dx]}]] {
+    if {$index == 0} {
+      set net [lindex $tap_nets $region]
+    } else {
+      set net [add_buffer $clock_tap_buffer [$tap getName]_$index [[$tap findITerm A] getNet] \
+        {*}[$tap getLocation]]
+      incr extra_taps
+    }
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    incr index
+  }
+}
+# Macro clocks
+# Each macro gets a buffer of its own at its region's tap, driven from the tap's input. Its clock then comes two
+# levels before the registers', which covers most of the 50 ps of hold that every macro input needs.
+set index 0
+foreach iterm $macro_pins {
+  set region [region_of [pin_x $iterm]]
+  set tap [[lindex $tap_nets $region] getFirstOutput]
+  set net [add_buffer $clock_macro_buffer clock_macro_$index [[[$tap getInst] findITerm A] getNet] \
+    {*}[[$tap getInst] getLocation]]
+  $iterm disconnect
+  $iterm connect $net
+  incr index
+}
+utl::info FLW 45 "$subtaps sub-taps, $extra_taps more tap buffers, [llength $macro_pins] macro clock buffers"
+if {[llength [$clock_net getITerms]] != 1} {
+  utl::error FLW 46 "clk still reaches [llength [$clock_net getITerms]] pins besides the trunk"
+}
+# The trunk, branch, tap and sub-tap buffers are held in place, so that later legalisation keeps their stages equal.
+detailed_placement
+foreach buffer $structure_buffers {
+  $buffer setPlacementStatus FIRM
+}
+
+# pclk tree
+# Clock wires are estimated on M5, the middle of the clock layers, instead of the kit's generic clock RC. Only pclk
+# gets a tree from the tool: the clk tree is complete as built.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets [[[$block findBTerm pclk] getNet] getName] -root_buf [lindex $clock_buffers end] \
+  -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+
+# Latency by region
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-proc branch_head {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set output [$net getFirstOutput]
-    if {$output eq "NULL"} {
-      return ""
-    }
-    set driver [$output getInst]
-    set master_name [[$driver getMaster] getName]
-    if {[string match ICG* $master_name] || [string match clock_macro_* [$driver getName]]} {
-      return $driver
-    }
-    if {[string match clkbuf_leaf_* [$driver getName]] && [on_root_tree $driver $::root_net]} {
-      return $driver
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-}
-set arrivals [::clock_arrival::latencies]
-set headless {}
-foreach {pin corners} [dict get $arrivals clk] {
+set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set by_region {}
+dict for {pin corners} $arrivals {
   set iterm [sta::sta_to_db_pin $pin]
-  set head [expr {$iterm eq "NULL" ? "" : [branch_head $iterm]}]
-  if {$head eq ""} {
-    lappend headless [get_full_name $pin]
-    continue
-  }
-  dict lappend branch_latency $head [dict get $corners SS]
+  dict lappend by_region [region_of [pin_x $iterm]] [expr {[dict get $corners SS] * 1e12}]
 }
-if {[llength $headless]} {
-  utl::warn FLW 34 "[llength $headless] clock pins below no gate, leaf or macro buffer are not trimmed:\
-    [lrange $headless 0 9]"
+set report [open $report_dir/tree_regions.rpt w]
+foreach region $regions index [lsort -integer [dict keys $by_region]] {
+  set values [dict get $by_region $index]
+  puts $report [format "%-16s %5d registers  SS latency mean %6.1f  min %6.1f  max %6.1f ps" [dict get $region name] \
+    [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
 }
-set latest 0.0
-foreach head [dict keys $branch_latency] {
-  set values [dict get $branch_latency $head]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  dict set branch_mean $head $mean
-  set latest [expr {max($latest, $mean)}]
-}
-set trim_master [[ord::get_db] findMaster $trim_buffer]
-set trimmed 0
-set inserted 0
-set late_macros 0
-dict for {head mean} $branch_mean {
-  set target [expr {$latest * 1e12}]
-  if {[string match clock_macro_* [$head getName]]} {
-    set target [expr {$target - $macro_clock_advance_ps}]
-    if {$mean * 1e12 > $target + $trim_step_ps / 2.0} {
-      incr late_macros
-    }
-  }
-  set stages [expr {int(round(($target - $mean * 1e12) / $trim_step_ps))}]
-  if {$stages < 1} continue
-  set input [expr {[string match ICG* [[$head getMaster] getName]] ? [$head findITerm CLK] : [$head findITerm A]}]
-  set net [$input getNet]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $trim_master clock_trim_$inserted]
-    set trim_net [odb::dbNet_create $block clock_trim_net_$inserted]
-    $trim_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $trim_net
-    $buffer setLocation {*}[$head getLocation]
-    $buffer setPlacementStatus PLACED
-    set net $trim_net
-    incr inserted
-  }
-  $input disconnect
-  $input connect $net
-  incr trimmed
-}
-utl::info FLW 32 "[dict size $branch_mean] branches, latest mean [format %.1f [expr {$latest * 1e12}]] ps at SS,\
-  $trimmed trimmed with $inserted buffers, $late_macros macro clocks later than their target"
-detailed_placement
+close $report
 
 write_db $build_dir/6_1_tree.odb

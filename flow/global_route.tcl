@@ -19,6 +19,7 @@ set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set hold_buffer BUFx2_ASAP7_75t_L
 
 # Capacity
 # M2 loses most tracks to the cells' pins and rails, so it keeps less of its capacity for global routing.
@@ -31,10 +32,17 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/grou
 estimate_parasitics -global_routing
 report_checks -path_delay max -format end -group_path_count 50 -scenes SS > $report_dir/groute_before_repair.rpt
 global_route -start_incremental
-repair_design
+# Slew and load are repaired with a margin, and hold with more than the tree stage took, because detailed routing
+# adds to both and any cell added after it costs the router a full pass. In run R5 the extracted wires left 58
+# slew misses at SS and hold 22 ps worse at FF than this stage's estimate.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-# The delay chains of the clock tree stage took the bulk of hold, so repair takes what routing moved.
-repair_timing -hold -hold_margin 0
+source flow/hold_delay.tcl
+file mkdir $report_dir/groute_hold
+hold_delay $hold_buffer 12 22 [expr {$route_hold_margin + 4}] 20 $report_dir/groute_hold
+detailed_placement
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_final.rpt
 check_placement -verbose

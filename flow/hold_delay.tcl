@@ -21,6 +21,15 @@ proc endpoint_slacks {path_delay scene file} {
   return $slacks
 }
 
+# Chains from an earlier call keep their names, and dbInst_create returns NULL for a name that is taken, so the
+# numbering goes on past them.
+proc free_delay_index {block index} {
+  while {[$block findInst hold_delay_$index] ne "NULL" || [$block findNet hold_delay_net_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps report_dir} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
@@ -41,6 +50,7 @@ proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps re
     lappend plans [list $iterm $stages]
   }
   set inserted 0
+  set index 0
   # A net whose every load misses hold (a port input that feeds two slots, say) takes the chain that all of them
   # need once, at its driver's side; each load then gets only what it needs beyond that.
   set by_net {}
@@ -66,8 +76,10 @@ proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps re
     }
     set location [list [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]]
     for {set stage 0} {$stage < $shared} {incr stage} {
-      set buffer [odb::dbInst_create $block $master hold_delay_$inserted]
-      set delay_net [odb::dbNet_create $block hold_delay_net_$inserted]
+      set index [free_delay_index $block $index]
+      set buffer [odb::dbInst_create $block $master hold_delay_$index]
+      set delay_net [odb::dbNet_create $block hold_delay_net_$index]
+      incr index
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $delay_net
       $buffer setLocation {*}$location
@@ -92,8 +104,10 @@ proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps re
     set location [[$iterm getInst] getLocation]
     $iterm disconnect
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set buffer [odb::dbInst_create $block $master hold_delay_$inserted]
-      set delay_net [odb::dbNet_create $block hold_delay_net_$inserted]
+      set index [free_delay_index $block $index]
+      set buffer [odb::dbInst_create $block $master hold_delay_$index]
+      set delay_net [odb::dbNet_create $block hold_delay_net_$index]
+      incr index
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $delay_net
       $buffer setLocation {*}$location

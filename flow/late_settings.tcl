@@ -2,24 +2,36 @@
 # final stages. They are kept apart so that a change here redoes only those stages, not synthesis and placement.
 
 # Clock tree
-# The root buffer stands at the middle of the strip, so that both halves of the tree start from the same point.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Trunk and branches, stage lengths and band margin in um
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_stage 100
+set clock_branch_buffer BUFx16f_ASAP7_75t_L
+set clock_branch_stage 45
+set clock_band_margin 2.0
+# Taps, sub-taps and leaves, spans in um. ICGx3 and BUFx3 have the same delay table at SS, so the gated and ungated
+# leaves match.
+set clock_tap_buffer BUFx16f_ASAP7_75t_L
+set clock_tap_fanout 8
+set clock_subtap_buffer BUFx12_ASAP7_75t_L
+set clock_subtap_size 10
+set clock_subtap_span 60
+set clock_gate_cell ICGx3_ASAP7_75t_L
+set clock_leaf_buffer BUFx3_ASAP7_75t_L
+set clock_leaf_size 16
+set clock_leaf_span 24
+set clock_macro_buffer BUFx8_ASAP7_75t_L
+# pclk tree, and the clock wires' estimate for every stage
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
-# A clock gate is cloned when its registers spread wider than this along the strip (um).
-set clock_gate_span 60
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-# Branch latencies are trimmed with chains of this buffer, about one step of delay each at SS.
-set trim_buffer BUFx2_ASAP7_75t_L
-set trim_step_ps 18
-# The macros' clock pins are trimmed to this much before the registers' latency at SS (ps).
-set macro_clock_advance_ps 70
-# Levels of the tree above its nearest register leaf from which a macro's clock buffer is driven
-set macro_tap_levels 1
 # Hold delay chains aim this far past zero at FF (ps), plus 4 ps for the chain step. At 10 ps the margin alone
 # cost about one buffer at each of 8,000 pins in run R2; what routing takes back is mended on the routed database.
 set hold_margin 4
 set setup_margin 5
+# Before detailed routing: hold margin at FF (ps) and slew and load margins (%)
+set route_hold_margin 15
+set route_slew_margin 20
+set route_cap_margin 20
 
 # Routing and final stage
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
