@@ -473,24 +473,52 @@ inserted at each edge.
    count_dropped event is raised. A mark change first pushes out the lowest entry that
    holds only a count update, and that lost count is the one counted.
 
-At LANES = 2 a mark change is never dropped, because at most three mark changes are
-ever buffered and the fourth general entry is then free or holds a count. Data-reading
-commands issue at most every other cycle, so no two map reads are in adjacent slots and
-no two decisions come in adjacent cycles. Every decision is therefore followed, within
-two cycles, by a free slot, and a buffered mark change is written there ahead of any
-count. The reads alone thus never keep more than one mark change waiting. The only other
-users of free slots are firmware commands. A set or clear takes at most two of them (its
-read and its own entry), and the next command cannot start before the answer has
-crossed to ``pclk`` and back, so each of the two can leave one more mark change waiting.
-A waiting mark change also asks for a bubble, which adds a free slot within a few
-cycles. ``lopburi_erasure_map`` asserts the bound of three at LANES = 2.
+At LANES = 2, the value built, the buffer never holds more than two entries, so nothing
+is ever dropped or pushed out. Commands and bubbles issue only at every other edge, and
+the slot that a tag write blocks never falls on one of those edges, so after a core
+reset DRD reads the map only in cycles of one parity. A firmware command reads its row
+only in a free cycle that follows a cycle without a map read. Of every two consecutive
+cycles at most one therefore reads the map, and the other is free and writes a buffered
+entry if there is one. Each map read inserts at most one new row, 6 cycles later for a
+read (its decision or its clear rewrite) and 5 or 6 cycles later for a firmware command
+(its change, or the clear rewrite when it changes nothing). The buffer bound check of
+``make model`` goes through every sequence of cycles that these rules allow, taking
+every insert as a new row, and finds at most two entries. When DRD may read in cycles
+of either parity, though never in two in a row, the same search overflows the five
+entries. The review testbench asserts the single parity, the bound of two and that no
+update is dropped, in every run. ``lopburi_erasure_map`` also asserts that at most three
+mark changes are buffered at LANES = 2, which the bound implies.
 
-Count updates ask for no bubble, so at LANES = 2 they can still be dropped, though only
-when firmware sets or clears take free slots while nearly every read changes its entry.
-A dropped count only delays the row's mark by one correcting read. With a failed macro
-under READ hits at full rate (``+test=failed_macro``), the bench saw 64 marks set and
-no update dropped at LANES = 2. At LANES = 4 it saw 5,000 READ hits in 5,020 cycles
-(70.13 GB/s), 20 marks and 3,924 count updates dropped.
+Count updates ask for no bubble, so at LANES = 4 they are dropped under READ hits at
+full rate. With a failed macro under READ hits at full rate (``+test=failed_macro``),
+the bench saw 5,000 READ hits in 5,020 cycles (70.13 GB/s), 20 marks set and 3,924
+count updates dropped at LANES = 4, and 64 marks set and no update dropped at LANES = 2.
+
+``CNT_DROPPED`` counts the updates that found no room, a count update dropped or a mark
+change that pushed out a count-only entry. It is not the number of count increments
+lost, and software must take a row's count as advisory:
+
+* A pushed-out entry can hold several increments of its row, merged while the entry
+  waited, or the clear rewrite of an uncorrectable entry. All of it is lost at once and
+  counted once.
+* A read or ``MAP_CMD`` of the row that registered its view (see below) at the edge of
+  the loss has already taken the lost update, from the decision register for a dropped
+  update or from the buffer for a pushed-out entry. It decodes with it and builds its
+  own update from it, so increments reported as dropped can still reach the map. A
+  ``MAP_CMD`` read in that position returns them in MAP_DATA, and a set keeps them.
+* A count can fall short of the corrections seen at cand_pos only after COUNT_DROPPED
+  was set, and then by any number of increments. It never exceeds them. Each increment
+  lost delays the row's mark by one correcting read.
+
+A mark change or a firmware change is never pushed out, and a pushed-out entry holds no
+mark change, so a push-out never changes the mark that a read decodes with. The map path
+model first checked that every read decodes with the sequential entry and failed on the
+second case above, in a trace of 12 cycles. Reads of three rows decide a count, a count
+and a mark change, the model's two general entries hold the two counts when the mark
+change arrives, it pushes out the first count, and a read of that row is in PRE at that
+edge and keeps the count that ``CNT_DROPPED`` reports. The model now checks the
+rules of this section instead (*Reference model and protocol models*, section Murphi
+models).
 
 At LANES = 4 a read can decide a mark change in every cycle, and one bubble in flight
 at a time gives the map only about one extra slot in five, so four entries do not hold
@@ -530,7 +558,8 @@ mark. At LANES = 2 the slot before the command's read slot must also hold no rea
 because that read decides one cycle later. A read costs one free slot and a set or
 clear two (the read and the write). ``map_cmd_done`` is raised 4 cycles after the read
 slot. A ``MAP_CMD`` read returns the entry as the next read of that row would see it,
-buffered update included.
+buffered update included, except that a count pushed out at the edge of its view is
+returned and then lost (see Writes and drops).
 
 The view
 --------
@@ -895,9 +924,9 @@ more than ``repair_timing`` can take in reasonable time. ``flow/hold_delay.tcl``
 therefore puts a chain of ``BUFx2`` (about 12 ps at FF and 22 ps at SS a stage) right
 before each such pin, as many stages as the miss needs but never more SS delay than the
 pin's setup slack allows, and ``repair_timing`` mends what is left. After global routing
-the chains aim 15 ps past zero, because any cell added after detailed routing costs the
-router a full pass, and run R5's extracted hold at FF came out 22 ps below global
-route's estimate. The ``HB`` delay cells would need fewer stages, but they are below x1
+every pin within 10 ps of a hold miss gets a chain that takes it 10 ps past zero,
+because any cell added after detailed routing costs the router a full pass, and run R5's
+extracted hold at FF came out 22 ps below global route's estimate. The ``HB`` delay cells would need fewer stages, but they are below x1
 drive, which the late kit update bans. Most of the remaining hold buffers are on the
 ``cmd_fill`` inputs, whose 512 bits each feed both fill slots.
 

@@ -34,12 +34,13 @@ report_checks -path_delay max -format end -group_path_count 50 -scenes SS > $rep
 global_route -start_incremental
 # Slew and load are repaired with a margin, and hold with more than the tree stage took, because detailed routing
 # adds to both and any cell added after it costs the router a full pass. In run R5 the extracted wires left 58
-# slew misses at SS and hold 22 ps worse at FF than this stage's estimate.
+# slew misses at SS and hold 22 ps worse at FF than this stage's estimate. Every pin below the hold margin gets a
+# delay chain first: repair_timing alone had not begun its first pass on 5,488 such pins after 8 minutes.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 source flow/hold_delay.tcl
 file mkdir $report_dir/groute_hold
-hold_delay $hold_buffer 12 22 [expr {$route_hold_margin + 4}] 20 $report_dir/groute_hold
+hold_delay $hold_buffer 12 22 [expr {$route_hold_margin + 4}] 20 $report_dir/groute_hold $route_hold_margin
 detailed_placement
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $route_hold_margin

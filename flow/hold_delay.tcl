@@ -30,16 +30,17 @@ proc free_delay_index {block index} {
   return $index
 }
 
-proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps report_dir} {
+# Pins whose hold slack is below the floor (ps) get a chain; by default only those that miss.
+proc hold_delay {buffer_name step_ff_ps step_ss_ps margin_ps setup_reserve_ps report_dir {floor_ps 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
   set holds [endpoint_slacks min FF $report_dir/hold_delay_min.rpt]
   set setups [endpoint_slacks max SS $report_dir/hold_delay_max.rpt]
   set plans {}
   dict for {name hold} $holds {
-    if {$hold >= 0} continue
+    if {$hold >= $floor_ps} continue
     set setup [expr {[dict exists $setups $name] ? [dict get $setups $name] : 1e9}]
-    set wanted [expr {int(ceil((-$hold + $margin_ps) / $step_ff_ps))}]
+    set wanted [expr {int(ceil((max(-$hold, 0) + $margin_ps) / $step_ff_ps))}]
     set allowed [expr {int(floor(($setup - $setup_reserve_ps) / $step_ss_ps))}]
     set stages [expr {min($wanted, $allowed)}]
     if {$stages < 1} continue

@@ -29,7 +29,7 @@ set clock_wire_layer M5
 set hold_margin 4
 set setup_margin 5
 # Before detailed routing: hold margin at FF (ps) and slew and load margins (%)
-set route_hold_margin 15
+set route_hold_margin 10
 set route_slew_margin 20
 set route_cap_margin 20
 
