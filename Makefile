@@ -181,11 +181,18 @@ clean:
 # CI, the README's test command: model tests, the four-state check, the bench and its mutants by sign-off,
 # the flow through global placement with its checks, and the early sign-off of the placed database
 
+# The flow and the bench checks run side by side (4 threads and 8 jobs), and each one's failure fails CI.
 ci:
 	python3 model/run_tests.py
 	bash scripts/four_state_sim.sh
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
-	$(MAKE) ci-flow
+	@mkdir -p $(B)/logs
+	$(MAKE) ci-flow > $(B)/logs/ci_flow.log 2>&1 & flow=$$!; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci; checks=$$?; \
+	wait $$flow; built=$$?; \
+	cat $(B)/logs/ci_flow.log; \
+	echo "CI: bench checks exit $$checks, flow through global placement exit $$built"; \
+	test $$checks -eq 0 && test $$built -eq 0
 	signoff run signoff/$(DESIGN).toml --early $(B)/5_1_global.odb -j $(SIGNOFF_JOBS)
 	@echo "CI: 5 passed, 0 failed"
 

@@ -1,0 +1,272 @@
+========================
+lopburi_bank integration
+========================
+
+lopburi_bank is one data bank of the shared cache, and the chip holds 384 identical
+copies of it. Each copy is a hard block of 523.80 × 104.76 µm with 22 SRAM macros and
+84,156 standard cells (run R5 after routing). The ports are specified in *lopburi_bank
+interface* and the floorplan, clocks and power grid in *lopburi_bank specification*.
+The bank is not signed off yet. Run R5's whole sign-off run ended in
+SIGNOFF FAIL with routing, DRC, LVS, hold, slew and static drop open.
+
+Views
+=====
+
+The views are built from the final database of the flow and are never committed.
+``make views`` builds them for the frozen bank under ``build/lopburi_bank/``, and
+``make eco-views`` builds the same set for the bank after the late kit update's ECO
+under ``build/lopburi_bank/eco/``. Each Liberty model is written in an OpenROAD session
+of its own.
+
+=====================  ===================================  =======================================
+view                   file                                 use
+=====================  ===================================  =======================================
+layout                 ``6_final.gds`` (``make gds``)       chip assembly
+abstract               ``views/lopburi_bank.lef``           placement and routing
+timing model           ``views/lopburi_bank_SS.lib``,       chip timing in the functional mode,
+                       ``_TT.lib`` and ``_FF.lib``          clocks propagated through the bank
+gate netlist           ``6_final.v``, and ``6_final_pg.v``  chip LVS, gate-level simulation, scan
+                       with the supply connections
+parasitics             ``6_final.spef``                     timing of the bank's own paths
+placement and routing  ``6_final.def``                      tools at the chip level that read DEF
+constraints            the functional and the shift mode    the bank's own timing and its budgets
+                       SDC in ``constraints/``
+=====================  ===================================  =======================================
+
+The kit's extraction rules hold one process corner, so a single SPEF serves SS, TT and
+FF. The Liberty models carry the clocks and the functional mode only, without the SDC's
+driving cell and port budgets, so shift timing at the chip level needs the netlist, the
+SPEF and the shift SDC. The two SDC files are committed sources. They call
+``at_mean_arrival`` from the sign-off tool's SDC helpers, so they are read where that
+tool is installed. R5's abstract obstructs M1 to M9 over the whole bank but for an empty
+strip of 0.93 µm at the east edge, so no chip signal crosses the bank.
+
+The SRAM macros have typical-only abstract models of timing and power in the kit. Every
+corner's Liberty model therefore contains the macros' typical delays, and every timing
+or power figure that involves a macro is an estimate. The macro cells in the GDS are
+empty, because the kit has no layout for them.
+
+What was checked on the views of run R5 is listed below, and nothing else was.
+
+=============  ===================================================================
+view           evidence
+=============  ===================================================================
+Liberty        The three models differ by corner. ``clk`` to ``rsp_data[0]``
+               rising (first table entry) is 785, 594 and 484 ps at SS, TT and FF.
+abstract LEF   none
+GDS            sign-off's DRC and LVS ran on it and fail (564 shapes, 108 shorts)
+netlist        sign-off's equivalence, structure and gate-level bench pass, and
+               ``make scan-shift`` passes 27 of 27 checks (24 chains, scan enable,
+               chain report, macros idle)
+SPEF           sign-off's parasitics check passes
+SDC            sign-off's sdc, constrained and exceptions checks pass
+=============  ===================================================================
+
+Pins
+====
+
+Signal pins are on M5 on the north and south edges and on M4 on the west edge. The east
+edge has no pins. Every signal pin is 0.024 × 0.084 µm, and neighbouring pins stand
+0.096 µm apart. The table is read from run R6's global-route database, and R5's final
+database has every signal pin at the same place.
+
+=============================  =====  =====  =====  =========================================
+group                          pins   edge   layer  position and order
+=============================  =====  =====  =====  =========================================
+``cmd_fill``                   512    north  M5     32 bits above each data column, over
+                                                    3.0 µm at the east end of its macro
+``rsp_data``                   512    south  M5     the same bits below each data column,
+                                                    1.34 µm west of the fill group
+``cmd_valid``, ``cmd_data``,   42     north  M5     x = 91.2 to 95.1 µm, above the erasure
+``cmd_ready``                                       map
+``rsp_valid``, ``rsp_status``  51     south  M5     x = 287.3 to 292.1 µm, at the west end of
+                                                    the decode block
+``clk``                        1      west   M4     y = 75.56 µm
+``pclk``, ``rst_n``,           95     west   M4     y = 47.9 to 57.0 µm
+``presetn``, ``scan_en``,
+``scan_out``, APB
+``scan_in``, inputs no         46     west   M4     y = 99.7 to 104.0 µm
+register reads
+``VDD``, ``VSS``               109    top    M9     vertical straps over the whole height,
+                               each                 see Supply
+=============================  =====  =====  =====  =========================================
+
+Data column *p* carries the bytes *b* with *b* mod 16 + 4 = *p*, so column 4 has bytes
+0, 16, 32 and 48, their bits in ascending index from west to east (fill pins at x =
+108.97 to 111.95 µm). The inputs that no register reads are ``apb_paddr[1:0]``,
+``apb_pprot`` and ``apb_pwdata`` bits 13 to 15 and 18 to 31. The west edge has 142 pins,
+where the specification's pin table still counts 134 from the time of 20 scan chains.
+Only the data columns' groups are ordered by the floorplan, and every other order is the
+pin placer's, so the chip takes positions from the LEF of the build it integrates.
+
+Clocks
+======
+
+=========  ======  ================  ==================================================
+clock      mode    period            budgets at the ports
+=========  ======  ================  ==================================================
+``clk``    func    0.909 ns          410 ps in on command and fill, 365 ps out on the
+                                     response and ``cmd_ready``
+``pclk``   func    5 ns, async       2.5 ns in and out on APB
+both       shift   10 ns             3.0 ns in and out on every port
+=========  ======  ================  ==================================================
+
+``clk`` and ``pclk`` are asynchronous, and every path between them ends in the bank's
+own synchronisers, so the chip needs no relation between the two. The ``pclk`` tree
+stays at the west end, where the APB logic sits. Run R6's clock tree stage
+(``scripts/clock_report.tcl`` on ``6_cts.odb``) measured these ``clk`` latencies from
+the pin to the registers.
+
+======  ========  =========  ========
+corner  min (ps)  mean (ps)  max (ps)
+======  ========  =========  ========
+SS      455.9     492.0      511.3
+TT      355.5     385.9      400.6
+FF      298.3     325.3      337.8
+======  ========  =========  ========
+
+The registers behind the ports sit close to the tree's mean. At SS the command and fill
+input registers are clocked 4.3 ps after it on average (-9.0 to +16.0 ps), and the
+response output registers 2.3 ps after it (-12.9 to +11.2 ps).
+
+Every port budget counts from the mean clock arrival at the bank's own registers, not
+from the ``clk`` pin. A command input must reach its pin at most 410 ps after the edge
+reaches the bank's registers, and a response reaches its pin early enough to leave
+365 ps for the chip's path to a register clocked at that same moment. These are the
+chip's path budgets only if the bank's registers and the chip's registers at the other
+end of those paths see the edge together. The chip's tree must therefore deliver the
+clock to the ``clk`` pin one bank insertion delay earlier than to its own registers,
+492 ps at SS with R6's tree. In tree terms, the ``clk`` pin is a sink with a pin
+insertion delay equal to the bank's mean latency, and the chip balances that pin's
+arrival plus the latency against its other sinks. The bank's latency scales with the
+corner differently from the chip's own tree, so such a balance is exact at one corner
+only. The minimum delays at the ports are 0, so hold at the ports assumes the same
+balance. Each corner's Liberty model carries the bank's latency in its arcs, so chip
+timing on those models is what decides. Note that R5's views were built with the
+earlier tree, whose mean latency at SS was 734 ps. The latency to balance against is
+the one in the models being integrated.
+
+Reset and initialisation
+========================
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each passes through a
+two-flop synchroniser in its own domain for assertion and release and is used as a
+synchronous reset there. A reset therefore acts two edges of its own clock after the pin
+changes, must stay low for at least two edges, and needs its clock running. The bank
+bounds the path from each pin to its synchroniser itself, so the chip can drive the
+resets from any clock domain or none.
+
+After ``rst_n`` rises, an init sweep of 256 ``clk`` cycles clears every tag and map
+entry, and ``cmd_ready`` rises 259 ``clk`` cycles after the release. A command taken at
+that edge is served normally.
+
+=================  =================================  ================================
+port               core reset and init sweep          APB reset
+=================  =================================  ================================
+``cmd_ready``      low                                unaffected
+``rsp_valid``,     low and 0, and commands not yet    unaffected
+``rsp_status``     answered are dropped
+APB, core-bound    ``apb_pslverr`` at once, until up  ``apb_pready`` low during reset,
+                   to three ``pclk`` cycles after     then a wait of 31 ``pclk``
+                   the sweep                          cycles before requests pass
+APB, ID and        answered normally                  answered at once after release
+IRQ_MASK
+``apb_irq``        falls once the cleared IRQ_STATUS  low, IRQ_MASK resets to 0
+                   is synchronised
+=================  =================================  ================================
+
+Scan
+====
+
+The bank has 24 scan chains with ports ``scan_in[23:0]`` and ``scan_out[23:0]`` and one
+shift enable ``scan_en``, which must be 0 in the functional mode. With ``scan_en`` high
+every macro's chip enable is held low and every clock gate is open, so the macros keep
+their contents during shift. Every flop is on a chain except the 14 first stages of the
+synchronisers.
+
+Chain 0 holds the ``pclk`` flops and is shifted on ``pclk``. Chains 1 to 23 hold the
+``clk`` flops and run from the west end (chain 1) to the east end (chain 23). The scan
+flops of the library have an inverted output only and are stitched from it, so a chain of
+odd length returns the pattern inverted. The lengths are those of run R5's chain report,
+which R5's shift simulation of the final netlist measured along with the polarities, and
+run R6's chain report has the same.
+
+=================================================  ========  =====  ============
+chains                                             clock     flops  ``scan_out``
+=================================================  ========  =====  ============
+0                                                  ``pclk``  85     inverted
+1, 3, 6, 8, 11, 13, 16, 18, 21                     ``clk``   591    inverted
+2, 4, 5, 7, 9, 10, 12, 14, 15, 17, 19, 20, 22, 23  ``clk``   592    true
+=================================================  ========  =====  ============
+
+A shift load takes 592 cycles, about 6 µs at 100 MHz.
+
+Supply
+======
+
+The bank's supply pins are its M9 straps, which the chip's grid lands on. VDD and VSS
+straps are 1.2 µm wide and form a pair every 4.8 µm over the whole length. In run R6's
+database the 109 VDD straps are centred at x = 4.268 + 4.8 *k* µm and the 109 VSS
+straps 1.6 µm west of them. Below them run horizontal M8 straps of 2.0 µm, a pair every
+5.4 µm, which are not pins. R5's views still have the earlier grid with 0.4 µm M9 straps
+and M8 over the macros only.
+
+The static drop analysis assumes a bump plan, and the bank needs at least that plan
+from the chip. The bumps of each net lie on a 50 µm pitch along the strip, VDD at
+12.5 µm plus multiples of 50 µm from the west edge and VSS 25 µm after each VDD bump,
+in two rows 25 µm above and below the strip's centre line. Each bump sits over a 16 µm
+pad that lands on every M9 strap of its net beneath it. A bump of each net must lie
+within about 37 µm of each end of the strip. That is the worst bump phase analysed, in
+which the last VSS bump lies 36 µm from the east end and the first 37.5 µm from the
+west end, and a larger distance has not been analysed. The limit on the static drop is
+3% of each rail at TT and 0.7 V, which is 21 mV.
+
+==========================================  ===============================================
+figure                                      value
+==========================================  ===============================================
+power on the workload (run R5, sign-off)    158.3 mW (226 mA a rail), of which the macros
+                                            124.5 mW including the specification's 56 mW
+                                            added for the analysis, the logic 33.7 mW
+static drop, R5's grid (run R5, sign-off)   VDD 9.35% (65.4 mV), VSS 9.19% (64.3 mV)
+static drop, new grid on R5's placement     VDD 14.6 mV (2.09%) at the erasure map, VSS
+and R5's power (estimate)                   10.2 mV (1.46%) at column 19's macro
+static drop, new grid on run R6's           VDD 14.2 mV (2.03%) at the erasure map, VSS
+placement with R5's instance powers         10.1 mV (1.44%) at column 19's macro
+(estimate)
+==========================================  ===============================================
+
+The power and both sign-off drops are run R5's, and the two estimates come from
+``make ir-estimate`` before routing. The sign-off figures of the routed run R6 will
+replace every row of this table once they exist.
+
+What the late kit update costs
+==============================
+
+The late kit update bans every logic cell below x1 drive and every SLVT XOR and XNOR,
+and adds 10% to the wire capacitance of M1 to M7. The ECO keeps the outline, pins,
+macros and supply wiring of the frozen bank, which ``scripts/check_eco_frozen.tcl``
+checks in ``make eco-signoff``. The chip therefore keeps the bank's footprint and pins
+and takes new Liberty models, netlist, SPEF and GDS. The figures below will be taken
+from the ECO's run record once it exists.
+
+==========================  ============  ===========
+figure                      frozen bank   ECO'd bank
+==========================  ============  ===========
+WNS at SS                   ..            ..
+TNS at SS                   ..            ..
+hold at FF                  ..            ..
+hold at TT                  ..            ..
+hold at SS                  ..            ..
+slew misses                 ..            ..
+cells added                 ..            ..
+cells removed               ..            ..
+cells resized               ..            ..
+cell area                   ..            ..
+SLVT share                  ..            ..
+workload power              ..            ..
+static drop, VDD            ..            ..
+static drop, VSS            ..            ..
+wire length                 ..            ..
+nets rerouted               ..            ..
+ECO run time                ..            ..
+==========================  ============  ===========
