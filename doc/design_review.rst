@@ -10,13 +10,14 @@ it is pending.
 
 Items 11 to 16 were worked through later, against the RTL as built, and were found
 already handled by it. The specification now states each rule and its reason, and the
-tests named for them are the review bench's cases.
+tests named for them are the review bench's cases. Items 17 to 21 concern the clock tree
+and the power grid, and were worked through after run R5. Their fixes are in the
+specification, and the runs that cover them are still to come.
 
 Bench runs are named by their ``+test=`` argument, and every one passes at LANES = 2.
-The Murphi models are checked by ``make model``, where every model passes except the
-map path model (item 2). Placement and
-timing runs are recorded in ``runs/``. Placed timing is with ideal clocks, so findings
-3 and 10 are checked again after the clock tree and routing.
+The Murphi models and the update buffer's bound are checked by ``make model``, and every
+check passes. Placement and timing runs are recorded in ``runs/``. Placed timing is with
+ideal clocks, so findings 3 and 10 are checked again after the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -54,11 +55,17 @@ timing runs are recorded in ``runs/``. Placed timing is with ideal clocks, so fi
        that the model check shows are needed and enough.
      - ``+test=mark_visibility``, a threshold mark followed by reads of the row 1, 2,
        3 and 4 slots behind, each with one more bad symbol. ``+test=mixed`` with seeds
-       1 to 3. The map path model (``make model``).
-     - closed for marks by the bench runs. Pending for counts: the map path model,
-       now following the built update buffer, finds a count-only entry pushed out by
-       a mark change while a read of its row is in PRE, and that read keeps the count
-       that was dropped. Decoding is not affected.
+       1 to 3. The map path models ``pipeline_map`` and ``pipeline_map_firmware``
+       (``make model``).
+     - closed for marks by the bench runs, and for counts by the map path models. They
+       found a count-only entry pushed out by a mark change while a read or
+       ``MAP_CMD`` of its row is in PRE, and that read keeps the count that was
+       dropped. Decoding is not affected. The RTL is frozen, so the specification now
+       states that an increment reported in ``CNT_DROPPED`` can still reach the map in
+       this way and that a row's count is advisory, and the models check that and
+       pass. They have the one-cycle DEC of LANES = 4, so the second DEC pass of
+       LANES = 2 is covered by the bench runs only. At LANES = 2 nothing is ever
+       dropped (item 12).
    * - 3
      - Solving in one stage (values, locate and mark decision) with the mark loop is
        about 19 gate levels, 940 ps at SS before wire, against 909 ps. SLVT gains only
@@ -165,16 +172,25 @@ timing runs are recorded in ``runs/``. Placed timing is with ideal clocks, so fi
        of counts. If the mark change found no room, reads of the row three or more
        slots later would decode without the mark.
      - serious
-     - A mark change pushes out a count-only entry. At LANES = 2 no two map reads are
-       adjacent, so at most three mark changes are ever buffered and a mark is never
-       dropped. The bound is derived in the specification and asserted in the RTL.
-       LANES = 4 would need every acceptance given to bubbles while a mark waits and
-       seven general entries, which is not built.
-     - review bench case 2, the marking read followed by reads of the row with one
-       more bad symbol, with the buffer loaded by corrections of other rows, and the
-       RTL assertion in every bench run. Python model test of the mark after a
-       threshold of 4.
-     - closed at LANES = 2, case 2 passes, though the bench never filled the buffer (it held one general entry at most). Open for LANES = 4.
+     - A mark change pushes out a count-only entry. At LANES = 2 the map is read at
+       most once in each pair of cycles that starts where DRD may read, and each read
+       inserts at most one row, so the buffer never holds more than two entries and
+       nothing is dropped or pushed out.
+       The bound is derived in the specification, and the RTL also asserts at most
+       three buffered mark changes. LANES = 4 would need every acceptance given to
+       bubbles while a mark waits and seven general entries, which is not built.
+     - the buffer bound of ``make model``, every sequence of cycles that the LANES = 2
+       slot rules allow (at most two entries in 820 states, and six with DRD in both
+       parities, which fails as it must). The review bench's watch, bound into the map
+       control, asserts in every run on the RTL that DRD keeps one parity, that at most
+       two entries are buffered and that no update is dropped. Review case 2,
+       the marking read behind bursts of count updates to other rows, followed by
+       reads of the row with one more bad symbol. Python model test of the mark after
+       a threshold of 4.
+     - closed at LANES = 2. The case it names, a full buffer of counts when a mark
+       change arrives, cannot occur there, so case 2 checks the bound instead of
+       reaching it. The review runs saw at most one entry buffered, and the bound of
+       two was seen to fail the bench when lowered to zero. Open for LANES = 4.
    * - 13
      - A firmware mark or clear could be overwritten later by an older count update
        still in the buffer, and a firmware read could return an entry older than the
@@ -184,9 +200,14 @@ timing runs are recorded in ``runs/``. Placed timing is with ideal clocks, so fi
        read. In DEC its result is built from the newest view and takes the place of its
        slot's decision, so a set or clear replaces the row's buffered entry, and
        MAP_DATA shows that result.
-     - review bench case 3, a set and a clear of a row with a count update buffered,
-       and a read of the row right after. ``+test=apb_map``.
-     - closed, case 3 passes. The bench reached the same-cycle decision path but never a count of the row still buffered when the firmware command decided.
+     - review bench case 3, sets of a row under READs of it with a count update
+       buffered, and a read of the row right after. Rounds 8 to 15 leave an idle
+       issue slot after each READ, so that a command can read its row in the cycle
+       after that slot, and the case fails unless a set decides while a count of its
+       row is still buffered. ``+test=apb_map``.
+     - closed, case 3 passes. 2 of its 16 sets decided with a count of the row still
+       buffered, and 14 replaced a buffered count with their own entry. Without the
+       spaced rounds none decided over a buffered count, and the case failed.
    * - 14
      - Errors can come every other cycle at 1.1 GHz while an APB transfer takes several
        ``pclk`` cycles. Counters or sticky bits kept on the ``pclk`` side behind a busy
@@ -221,6 +242,57 @@ timing runs are recorded in ``runs/``. Placed timing is with ideal clocks, so fi
        a READ that must miss, with the RTL assertion in every bench run. Python model
        test of the refill.
      - closed, case 6 passes, and the assertion stopped a broken copy of the RTL
+   * - 17
+     - M8 and M9 were budgeted as if they cost almost nothing. The kit's layer table
+       gives ohms per micron at 0.04 µm width, in kilohms, so M8 and M9 are about
+       0.34 Ω/sq and a 0.4 µm M9 strap is 0.89 Ω/µm. A model of run R5 with these
+       values gives a mean of 18 mV in the logic and a peak of 66 mV, where R5
+       measured 17 mV and 65.5 mV.
+     - serious
+     - M8 and M9 are used at high density, and the drop is shared out from values per
+       square.
+     - static IR analysis of the placed design before routing and sign-off's ir check
+       on the routed design, each compared with the specification's share-out.
+       Planned: next routed run.
+     - pending
+   * - 18
+     - Via stacks from every rail up to M9 block M6. Each stack leaves a 0.054 µm M6
+       pad, which is wide metal under the kit's table and needs 0.072 µm of spacing.
+       Run R5 had 2,814 M6 spacing violations and did not converge in two routing
+       passes.
+     - serious
+     - The rails reach the mesh through vertical M5 straps, and every M5 strap is
+       joined to every M8 strap of its net.
+     - global routing, and the detailed router's violation table after each pass with
+       M6 spacing counted, against R5's. Planned: next routed run.
+     - pending
+   * - 19
+     - A repeated clock spine with a tap for each column pair is not balanced by its
+       structure. At SS the tap of the farthest column pair comes 50 to 60 ps after
+       the decode block's.
+     - serious
+     - Branches of equal length from the centre, an H-tree laid along the strip.
+     - register latency by column at SS from ``scripts/clock_report.tcl``, and the
+       slack of the worst syndrome-tree path after routing. Planned: next routed run.
+     - pending
+   * - 20
+     - The ends of the strip size the mesh. With bumps on a 50 µm pitch for each net,
+       the last bump of one net can be 25 to 50 µm from an end, and with R5's strap
+       widths the worst end drops 18.7 mV.
+     - serious
+     - M8 and M9 are sized for the worst bump phase, or the integration notes require
+       a bump of each net within 25 µm of each end of the strip.
+     - the IR map of the routed design, with the location of its worst point.
+       Planned: next routed run.
+     - pending
+   * - 21
+     - The grid is frozen for the ECO but was sized on the power before the kit
+       update. The 10% more wire capacitance and the x1 cells that replace smaller
+       ones raise the logic's power by about 6 mW.
+     - minor
+     - At least 2 mV of the 21 mV budget is kept in reserve.
+     - sign-off's ir check on the design after the ECO. Planned: next routed run.
+     - pending
 
 The review also recomputed the following and found them within budget: the outline
 against the macro sizes and the pin count of each edge, the tag path, the address

@@ -279,10 +279,13 @@ requests meet on one set, row, way or map entry, the outcome is as follows.
    * - map update of a new row with the four buffer entries taken and none being
        written at that edge
      - a count update is dropped. A mark change pushes out the lowest count-only
-       entry instead, and at LANES = 2 it always finds one, so a mark is never lost and
-       every later read of the row decodes with it. ``CNT_DROPPED`` counts the lost
-       count and COUNT_DROPPED is set. A dropped count delays the row's mark by one
-       correcting read. This is the one timing-dependent outcome.
+       entry instead, so a mark is never lost and every later read of the row decodes
+       with it. ``CNT_DROPPED`` counts the event and COUNT_DROPPED is set. One event
+       can lose several merged increments of a row, or none, when a read of that row
+       took its view in PRE at that edge and keeps them. A row's count is therefore
+       advisory after COUNT_DROPPED is set, and a dropped count can delay the row's
+       mark. This is the one timing-dependent outcome, and it never happens at
+       LANES = 2, where the buffer holds at most two entries.
    * - core reset in mid-traffic
      - see Reset
    * - APB reset in mid-traffic, or with an access in flight

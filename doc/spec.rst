@@ -477,17 +477,19 @@ At LANES = 2, the value built, the buffer never holds more than two entries, so 
 is ever dropped or pushed out. Commands and bubbles issue only at every other edge, and
 the slot that a tag write blocks never falls on one of those edges, so after a core
 reset DRD reads the map only in cycles of one parity. A firmware command reads its row
-only in a free cycle that follows a cycle without a map read. Of every two consecutive
-cycles at most one therefore reads the map, and the other is free and writes a buffered
-entry if there is one. Each map read inserts at most one new row, 6 cycles later for a
-read (its decision or its clear rewrite) and 5 or 6 cycles later for a firmware command
-(its change, or the clear rewrite when it changes nothing). The buffer bound check of
+only in a free cycle that follows a cycle without a map read. Taking the cycles in
+pairs, each pair starting with a cycle in which DRD may read, at most one cycle of a
+pair therefore reads the map, and the other is free and writes a buffered entry if there
+is one. Each map read inserts at most one new row, 6 cycles later for a read (its
+decision or its clear rewrite) and 5 or 6 cycles later for a firmware command (its
+change, or the clear rewrite when it changes nothing). The buffer bound check of
 ``make model`` goes through every sequence of cycles that these rules allow, taking
-every insert as a new row, and finds at most two entries. When DRD may read in cycles
-of either parity, though never in two in a row, the same search overflows the five
-entries. The review testbench asserts the single parity, the bound of two and that no
-update is dropped, in every run. ``lopburi_erasure_map`` also asserts that at most three
-mark changes are buffered at LANES = 2, which the bound implies.
+every insert as a new row, and finds at most two entries. When DRD may read in cycles of
+either parity, though never in two in a row, the same search overflows the five entries.
+The review testbench watches the map control from inside and asserts the single parity,
+the bound of two and that no update is dropped in every run on the RTL.
+``lopburi_erasure_map`` also asserts that at most three mark changes are buffered at
+LANES = 2, which the bound implies.
 
 Count updates ask for no bubble, so at LANES = 4 they are dropped under READ hits at
 full rate. With a failed macro under READ hits at full rate (``+test=failed_macro``),
@@ -513,12 +515,12 @@ lost, and software must take a row's count as advisory:
 A mark change or a firmware change is never pushed out, and a pushed-out entry holds no
 mark change, so a push-out never changes the mark that a read decodes with. The map path
 model first checked that every read decodes with the sequential entry and failed on the
-second case above, in a trace of 12 cycles. Reads of three rows decide a count, a count
-and a mark change, the model's two general entries hold the two counts when the mark
-change arrives, it pushes out the first count, and a read of that row is in PRE at that
-edge and keeps the count that ``CNT_DROPPED`` reports. The model now checks the
-rules of this section instead (*Reference model and protocol models*, section Murphi
-models).
+second case above. In its shortest trace (10 cycles) reads of three rows decide a mark
+change, a count and a mark change. The model's two general entries hold the first mark
+change and the count when the second mark change arrives and pushes out the count, and a
+read of the count's row is in PRE at that edge and keeps the count that ``CNT_DROPPED``
+reports. The model now checks the rules of this section instead (*Reference model and
+protocol models*, section Murphi models).
 
 At LANES = 4 a read can decide a mark change in every cycle, and one bubble in flight
 at a time gives the map only about one extra slot in five, so four entries do not hold
@@ -854,12 +856,14 @@ north  ``cmd_valid``,              554   ``cmd_fill`` byte *b* above the column 
 south  ``rsp_valid``,              563   ``rsp_data`` byte *b* below the column that stores
        ``rsp_data``,                     it. ``rsp_valid`` and ``rsp_status`` below the
        ``rsp_status``                    decode block.
-west   clocks, resets, APB,        134   spread over the west edge
+west   clocks, resets, APB,        142   spread over the west edge
        ``apb_irq``, scan
 =====  ==========================  ====  ===================================================
 
 The pins of the north and south edges are on M5 and those of the west edge on M4. Each
-data column takes its 32 pins over a pitch of about 19 µm, about 0.6 µm between pins.
+data column's 32 fill pins, and its 32 data pins below, stand in bit order as one group
+within the column's span. The pin placer packs a group at 0.096 µm, so it takes about
+3 µm at the east end of its macro.
 The address broadcast from LKP to the farthest column is about 440 µm long and has one
 cycle.
 

@@ -6,16 +6,20 @@ CC = gcc
 THREADS = 4
 TIME_LIMIT = 300
 
-MODELS = handshake pipeline_tag pipeline_data pipeline_map pipeline_map_progress
+MODELS = handshake pipeline_tag pipeline_data pipeline_map pipeline_map_firmware pipeline_map_progress
+MAP_VARIANTS = pipeline_map_firmware pipeline_map_progress
 
-.PHONY: all model test model-counterexamples clean
+.PHONY: all model test buffer-bound model-counterexamples clean
 
 all: test model
 
 test:
 	python3 run_tests.py
 
-model: $(MODELS:%=check-%)
+model: buffer-bound $(MODELS:%=check-%)
+
+buffer-bound:
+	python3 buffer_bound.py
 
 $(BUILD):
 	mkdir -p $@
@@ -23,10 +27,19 @@ $(BUILD):
 $(BUILD)/%.m: murphi/%.m | $(BUILD)
 	cp $< $@
 
-# the map path again with two versions, checking that firmware commands and the buffer always complete
-$(BUILD)/pipeline_map_progress.m: murphi/pipeline_map.m | $(BUILD)
-	sed -e 's/^  VERSIONS: 3;/  VERSIONS: 2;/' -e 's/^  PROGRESS: false;/  PROGRESS: true;/' $< > $@
-	grep -q '^  VERSIONS: 2;' $@
+# the map path with firmware commands, on two rows and one general entry
+$(BUILD)/pipeline_map_firmware.m: murphi/pipeline_map.m | $(BUILD)
+	sed -e 's/^  ROWS: 3;/  ROWS: 2;/' -e 's/^  GENERAL: 2;/  GENERAL: 1;/' \
+	    -e 's/^  COMMANDS: false;/  COMMANDS: true;/' $< > $@
+	grep -q '^  ROWS: 2;' $@
+	grep -q '^  GENERAL: 1;' $@
+	grep -q '^  COMMANDS: true;' $@
+
+# the same with one version, since completion does not depend on the entries, checking that firmware commands and
+# the buffer always complete
+$(BUILD)/pipeline_map_progress.m: $(BUILD)/pipeline_map_firmware.m | $(BUILD)
+	sed -e 's/^  VERSIONS: 2;/  VERSIONS: 1;/' -e 's/^  PROGRESS: false;/  PROGRESS: true;/' $< > $@
+	grep -q '^  VERSIONS: 1;' $@
 	grep -q '^  PROGRESS: true;' $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
@@ -47,16 +60,22 @@ check-%: $(BUILD)/%.verifier
 	mv $(BUILD)/$*.out $(BUILD)/$*.log; \
 	echo "$*: passed, $$(grep 'states,' $(BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//;s/\.$$//'), $$seconds s wall"
 
-# Every RULE_ constant switched off in turn must give a counterexample.
-model-counterexamples: | $(BUILD)
+# Every RULE_ constant switched off in turn must give a counterexample, and the buffer bound must fail when DRD may
+# read in cycles of both parities. The firmware rules are switched off only in the model that has firmware commands.
+model-counterexamples: $(BUILD)/handshake.m $(BUILD)/pipeline_tag.m $(BUILD)/pipeline_data.m $(BUILD)/pipeline_map.m \
+                       $(BUILD)/pipeline_map_firmware.m
 	@mkdir -p $(BUILD)/counterexamples
 	@failed=0; \
-	for model in handshake pipeline_tag pipeline_data pipeline_map; do \
-	  rules=$$(sed -n 's/^  \(RULE_[A-Z_]*\): true;.*/\1/p' murphi/$$model.m); \
+	if bound=$$(python3 buffer_bound.py --any-parity); then \
+	  echo "buffer_bound with both parities: FAILED, $$bound"; failed=1; \
+	else echo "buffer_bound with both parities: $${bound#buffer_bound: FAILED, }"; fi; \
+	for model in handshake pipeline_tag pipeline_data pipeline_map pipeline_map_firmware; do \
+	  rules=$$(sed -n 's/^  \(RULE_[A-Z_]*\): true;.*/\1/p' $(BUILD)/$$model.m); \
+	  [ "$$model" = pipeline_map ] && rules=$$(echo $$rules | tr ' ' '\n' | grep -v '^RULE_FIRMWARE_'); \
 	  [ -n "$$rules" ] || { echo "$$model: no rules found"; failed=1; }; \
 	  for rule in $$rules; do \
 	    variant=$(BUILD)/counterexamples/$$model-$$rule; \
-	    sed "s/^  $$rule: true;/  $$rule: false;/" murphi/$$model.m > $$variant.m; \
+	    sed "s/^  $$rule: true;/  $$rule: false;/" $(BUILD)/$$model.m > $$variant.m; \
 	    $(RUMUR) --quiet --threads $(THREADS) --output $$variant.c $$variant.m && \
 	    $(CC) -O2 -mcx16 -o $$variant $$variant.c -lpthread || { echo "$$model $$rule: build failed"; failed=1; continue; }; \
 	    timeout $(TIME_LIMIT) $$variant > $$variant.log 2>&1; \

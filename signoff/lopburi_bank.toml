@@ -98,7 +98,7 @@ reason = "The else arm needs PSEL held with PENABLE low after the setup phase, w
 [[coverage.exclude]]
 module = "lopburi_erasure_map"
 text = ["end else if (|free_general) begin", "if (insert_urgent) begin"]
-reason = "The update buffer can fill only at LANES = 4. At LANES = 2 no two map reads are in adjacent slots, so every read and every firmware read has a free slot of its own beside it that writes a buffered entry, and the four general entries are never all taken. This leaves out the drop and the push-out of a count entry. An exclusion takes the whole line, so the allocation arm on the drop's line is left out too, although the benches reach it."
+reason = "At LANES = 2 the update buffer never holds more than two entries, so it never fills. DRD reads the map only in cycles of one parity after a core reset, and a firmware command reads its row only in a free cycle after one without a map read, so each pair of cycles holds at most one map read and one free cycle that writes a buffered entry (specification, section Writes and drops, with the buffer bound of make model and the review bench's watch). This leaves out the drop and the push-out of a count entry. An exclusion takes the whole line, so the allocation arm on the drop's line is left out too, although the benches reach it."
 
 # Crossings between clk and pclk (the specification's Clocks and crossings section)
 [[crossing]]

@@ -1,5 +1,131 @@
 `timescale 1ns / 1ps
 
+// Update buffer of the map control, watched from inside it. The bench reads the figures from here.
+package lopburi_review_watch_pkg;
+  bit present = 1'b0;
+  int errors = 0;
+  int buffer_peak = 0;
+  int buffer_cycles = 0;
+  int marks_behind_entry = 0;
+  int command_over_count = 0;
+  int command_replaced_count = 0;
+endpackage
+
+// At LANES = 2 DRD reads the map only in cycles of one parity after each core reset, and the buffer never holds
+// more than two entries, so no update is dropped. Review case 3 also needs the firmware sets and clears that decide
+// while a count of their row is still buffered.
+module lopburi_review_map_watch #(
+  parameter int LANES = 2
+) (
+  input logic       clk,
+  input logic       rst,
+  input logic       init_active,
+  input logic       drd_read,
+  input logic [4:0] entry_valid,
+  input logic [4:0] entry_urgent,
+  input logic [7:0] entry_row [5],
+  input logic       insert_decision,
+  input logic       insert_command,
+  input logic       insert_urgent,
+  input logic [4:0] insert_match,
+  input logic       command_dec,
+  input logic [1:0] command_op,
+  input logic [7:0] command_row,
+  input logic       count_dropped
+);
+  import lopburi_review_watch_pkg::*;
+
+  logic   parity_known = 1'b0;
+  logic   parity;
+  longint cycle = 0;
+
+  initial begin
+    present = 1'b1;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR [%0t] update buffer watch: %s", $realtime, message);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    int   held;
+    logic found;
+    cycle <= cycle + 1;
+    if (LANES == 2) begin
+      if (rst || init_active) begin
+        parity_known <= 1'b0;
+      end else begin
+        if (drd_read) begin
+          if (!parity_known) begin
+            parity_known <= 1'b1;
+            parity <= cycle[0];
+          end else if (cycle[0] !== parity) begin
+            fail("map read by DRD in a cycle of the other parity");
+          end
+        end
+
+        held = 0;
+        for (int i = 0; i < 5; i++) begin
+          held += int'(entry_valid[i]);
+        end
+        buffer_cycles++;
+        if (held > buffer_peak) begin
+          buffer_peak = held;
+        end
+        if (held > 2) begin
+          fail($sformatf("%0d entries buffered, more than the bound of 2", held));
+        end
+        if (count_dropped) begin
+          fail("update dropped");
+        end
+        if (insert_decision && insert_urgent && held > 0 && !(|insert_match)) begin
+          marks_behind_entry++;
+        end
+
+        if (command_dec && command_op != 2'd0) begin
+          found = 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            found |= entry_valid[i] && !entry_urgent[i] && entry_row[i] == command_row;
+          end
+          command_over_count += int'(found);
+        end
+        if (insert_command) begin
+          found = 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            found |= insert_match[i] && !entry_urgent[i];
+          end
+          command_replaced_count += int'(found);
+        end
+      end
+    end
+  end
+endmodule
+
+// The flat netlist that sign-off's mutants check simulates has no map control module, so the watch is absent
+// there and the bench says so.
+bind lopburi_erasure_map lopburi_review_map_watch #(
+  .LANES (LANES)
+) u_review_watch (
+  .clk             (clk),
+  .rst             (rst),
+  .init_active     (init_active),
+  .drd_read        (drd_read),
+  .entry_valid     (entry_valid),
+  .entry_urgent    (entry_urgent),
+  .entry_row       (entry_row),
+  .insert_decision (insert_decision),
+  .insert_command  (insert_command),
+  .insert_urgent   (insert_urgent),
+  .insert_match    (insert_match),
+  .command_dec     (command_dec),
+  .command_op      (command_op),
+  .command_row     (command_row),
+  .count_dropped   (map_event.count_dropped)
+);
+
 // Directed tests of lopburi_bank for map, event, APB reset and refill corner cases
 module lopburi_review_tb;
 
@@ -1040,10 +1166,11 @@ module lopburi_review_tb;
         $display("%s: CNT_DROPPED %0d", name, dropped);
       end
       lopburi_fault_pkg::clear_read_masks();
-      report("review_case2", errors_before, $sformatf("5 bursts, %0d count updates dropped in all", total_dropped));
-      if (total_dropped == 0) begin
-        $display("NOTE review_case2: no update was dropped, so the update buffer was never seen full");
+      if (lopburi_review_watch_pkg::present && lanes == 2) begin
+        $display("case 2: at most %0d buffered entries, %0d mark changes inserted behind a buffered entry",
+                 lopburi_review_watch_pkg::buffer_peak, lopburi_review_watch_pkg::marks_behind_entry);
       end
+      report("review_case2", errors_before, $sformatf("5 bursts, %0d count updates dropped in all", total_dropped));
     endtask
 
     // -----------------------------------------------------------------------------------------------------------------
@@ -1056,6 +1183,7 @@ module lopburi_review_tb;
       int          last;
       int          position;
       int          delay;
+      int          spacing;
       logic [31:0] unused;
       logic        error;
       int          waits;
@@ -1079,10 +1207,15 @@ module lopburi_review_tb;
       fill_fresh(6'd3, 24'h0C0C03, 3'd0, 1'b0, data_c, "case 3 fill");
       set_threshold(8'd0);
 
-      for (int round = 0; round < 8; round++) begin
-        position = (round < 4) ? 7 : 5;
-        delay = 14 + 11 * round;
-        name = $sformatf("case 3 round %0d (counts at %0d, mark after %0d cycles)", round, position, delay);
+      // Rounds 8 to 15 leave an idle issue slot after every READ. A firmware command that becomes ready in such a
+      // slot reads its row in the free cycle after it, and decides while the count of the READ three cycles before
+      // that is still buffered.
+      for (int round = 0; round < 16; round++) begin
+        position = (round % 8 < 4) ? 7 : 5;
+        spacing = (round < 8) ? 0 : 2;
+        delay = 14 + 11 * (round % 8) + 3 * (round / 8);
+        name = $sformatf("case 3 round %0d (counts at %0d, mark after %0d cycles, READ gap %0d)", round, position,
+                         delay, spacing);
         map_expect(MAP_CLEAR, 8'd12, 5'd0, 32'h0, name);
         lopburi_fault_pkg::clear_read_masks();
         value = random_symbol();
@@ -1091,7 +1224,7 @@ module lopburi_review_tb;
 
         first = records.size();
         for (int i = 0; i < 120; i++) begin
-          void'(send(OP_READ, 6'd3, 24'h0C0C03, 1'b0, '0, 0));
+          void'(send(OP_READ, 6'd3, 24'h0C0C03, 1'b0, '0, spacing));
         end
         last = records.size() - 1;
         clocks(delay);
@@ -1178,7 +1311,13 @@ module lopburi_review_tb;
         reg_expect(REG_CNT_CORRECTED, 32'd121, {name, " CNT_CORRECTED"});
       end
       lopburi_fault_pkg::clear_read_masks();
-      report("review_case3", errors_before, "8 firmware marks under continuous READs of row 12");
+      if (lopburi_review_watch_pkg::present && lanes == 2) begin
+        $display("case 3: %0d sets decided with a count of row 12 buffered, %0d replaced a buffered count",
+                 lopburi_review_watch_pkg::command_over_count, lopburi_review_watch_pkg::command_replaced_count);
+        check(lopburi_review_watch_pkg::command_over_count > 0,
+              "case 3: no set decided while a count of its row was buffered");
+      end
+      report("review_case3", errors_before, "16 firmware marks under READs of row 12");
     endtask
 
     // -----------------------------------------------------------------------------------------------------------------
@@ -1617,6 +1756,17 @@ module lopburi_review_tb;
     // -----------------------------------------------------------------------------------------------------------------
 
     function automatic void finish_run();
+      if (!lopburi_review_watch_pkg::present) begin
+        $display("update buffer: not watched, the design has no map control module");
+      end
+      else if (lanes == 2) begin
+        $display("update buffer: at most %0d entries over %0d cycles", lopburi_review_watch_pkg::buffer_peak,
+                 lopburi_review_watch_pkg::buffer_cycles);
+        errors += lopburi_review_watch_pkg::errors;
+        if (lopburi_review_watch_pkg::buffer_cycles == 0) begin
+          fail("the update buffer watch saw no cycle");
+        end
+      end
       $display("FIGURE hit_latency_cycles %0d", max_latency);
       $display("FIGURE cycles %0d", cycle);
       $display("responses %0d of %0d commands", response_count, records.size());

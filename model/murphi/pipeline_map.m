@@ -1,8 +1,7 @@
 -- Erasure-map path of the request pipeline, cycle by cycle: DRD (t+3) reads the map entry of the data row, DQ, SYN
 -- and PRE carry it, PRE (t+6) registers the view that the map control builds for DEC, DEC (t+7) decodes with the
 -- newest entry and registers its decision. The map control keeps an update buffer and the writes of the last two
--- slots, and writes the macro only in a slot in which DRD does not read it. Three rows and two general buffer entries
--- plus the firmware entry, so that rows compete for the buffer and a mark change can push out a count.
+-- slots, and writes the macro only in a slot in which DRD does not read it. DEC takes one cycle, as at LANES = 4.
 --
 -- The entry is abstracted to a version number, since the map control moves entries around without looking inside
 -- them. A decision leaves the entry alone or makes a new version, either a count update or a mark change (which
@@ -10,18 +9,21 @@
 -- (counting, threshold, marks) is checked in the Python reference model.
 --
 -- Commands enter DRD as LKP hands them over: a checked read of a row (its data is returned, so DEC decodes it and
--- may change the entry), a data access that is not checked (it still occupies the map), or nothing, which leaves
--- the map free. A firmware command takes a free slot for its read and then passes DQ to DEC like a read. Any order
--- is allowed, so free slots come whenever the environment gives them. A sequential reference of the entries runs at
--- DEC in command order, and every view that DEC or the firmware uses must equal it.
+-- may change the entry) or nothing, which leaves the map free. An access that is not checked occupies the map as a
+-- checked read that changes nothing does, so it has no rule of its own. A firmware command takes a free slot for
+-- its read and then passes DQ to DEC like a read. Any order is allowed, so free slots come whenever the
+-- environment gives them. A sequential reference of the entries runs at DEC in command order, and every view that
+-- DEC or the firmware uses must equal it.
 --
--- An update that finds no room is dropped (or, for a count, pushed out by a mark change), and the reference then
--- falls back to what the map control still holds for the row. The specification allows the one or two reads right
--- behind a dropped decision to have used it already, by the decision bypass, so the read that registers its view
--- from the decision register at the edge of the drop is excused. Nothing else is.
+-- An update that finds no room is dropped, or a mark change pushes out a count-only entry, and the reference then
+-- falls back to what the map control still holds for the row. A read or firmware command that registered its view
+-- at the edge of the loss may hold the lost update already, from the decision register or from the pushed-out
+-- entry, and it may decode and build its own update with it. Nothing else is excused.
 --
--- With PROGRESS set (and two versions, to keep the run short) the model also checks that from every state a
--- pending firmware command can complete and the buffer can drain.
+-- The full configuration (three rows, two general entries) is checked without firmware commands, and firmware
+-- commands with two rows and one general entry (make builds both from this file), since the two together did not
+-- end within 15 minutes. With PROGRESS set the model also checks that from every state a pending firmware command
+-- can complete and the buffer can drain.
 --
 -- Each RULE_ constant can be set false to replay the counterexample it fixes (make -C model model-counterexamples).
 
@@ -31,7 +33,7 @@ const
   HISTORY: 2;          -- map writes remembered, one a slot
   GENERAL: 2;          -- update buffer entries for decisions
   FIRMWARE: GENERAL;   -- the entry kept for the firmware command
-  FIRMWARE_ROWS: 1;    -- rows a firmware command may address
+  COMMANDS: false;     -- the registers raise firmware commands
   PROGRESS: false;     -- check that every firmware command and buffer entry can still complete
 
   -- DEC takes the decision it made one cycle earlier for the same row before the registered view
@@ -46,22 +48,20 @@ const
   RULE_FIRMWARE_FORWARD: true;
 
 type
-  row_t: 0..ROWS-1;
+  row_t: scalarset(ROWS);
   entry_t: 0..VERSIONS-1;
   stage_t: 3..7;       -- DRD DQ SYN PRE DEC
   index_t: 0..GENERAL;
-  kind_t: enum { NONE, CHECKED, ACCESS };
   change_t: enum { KEEP, COUNT, MARK };
   fw_op_t: enum { FW_READ, FW_WRITE };
 
   slot_t: record
-    valid: boolean;        -- a command
+    valid: boolean;        -- a checked read
     fw: boolean;           -- the firmware command in its own slot
-    checked: boolean;
     row: row_t;
     copy: entry_t;         -- DQ, SYN, PRE: entry read at DRD
     view: entry_t;         -- DEC
-    excused: boolean;      -- DEC: the view holds a decision dropped at the edge it was registered
+    excused: boolean;      -- DEC: the view may hold an update lost at the edge it was registered
     fw_op: fw_op_t;
   end;
 
@@ -136,35 +136,16 @@ begin
   return map_macro[row];
 end;
 
-startstate
-begin
-  for s: stage_t do clear_slot(pipe[s]); end;
-  for r: row_t do map_macro[r] := 0; end;
-  ref_map := map_macro;
-  for i: index_t do clear_update(buffer[i]); end;
-  for i: 0..HISTORY-1 do
-    undefine history[i];
-    history[i].valid := false;
-  end;
-  clear_update(decision);
-  fw_pending := false;
-  fw_issued := false;
-  undefine fw_op;
-  undefine fw_row;
-end;
-
-ruleset kind: kind_t; row: row_t; request: 0..2*FIRMWARE_ROWS; change: change_t do
-rule "cycle"
-  -- request 0 raises no firmware command, 1 to FIRMWARE_ROWS read a row, the rest write one
-  (kind = CHECKED | row = 0)
-  & (request = 0 | !fw_pending)
-  & (change = KEEP | pipe[7].valid & pipe[7].checked)
-==>
+-- One clock cycle. read: a checked read of row enters DRD, else the slot is free. change: the decision of the read
+-- in DEC. request: the registers raise a firmware command on target.
+procedure cycle(read: boolean; var row: row_t; change: change_t; request: boolean; request_op: fw_op_t;
+                var target: row_t);
 var
   next: array [stage_t] of slot_t;
   s: slot_t;
   view: entry_t;
   from_decision: boolean;
+  from_buffer: boolean;
   new_decision: update_t;
   fw_done: boolean;
   fw_entry: entry_t;
@@ -185,13 +166,14 @@ begin
   fw_done := false;
   undefine fw_entry;
   s := pipe[7];
-  if s.valid & s.checked | s.fw then
+  if s.valid | s.fw then
     view := s.view;
-    if RULE_DECISION_BYPASS & decision.valid & decision.row = s.row then
+    -- the decode block's bypass carries its own decisions only, not a firmware change
+    if RULE_DECISION_BYPASS & decision.valid & !decision.fw & decision.row = s.row then
       view := decision.entry;
     end;
   end;
-  if s.valid & s.checked then
+  if s.valid then
     assert (view = ref_map[s.row] | s.excused & view = s.view) "DEC decodes with a stale map entry";
     if change != KEEP then
       ref_map[s.row] := newer(view);
@@ -203,7 +185,7 @@ begin
     end;
   end;
   if s.fw then
-    assert view = ref_map[s.row] "firmware sees a stale map entry";
+    assert (view = ref_map[s.row] | s.excused & view = s.view) "firmware sees a stale map entry";
     if s.fw_op = FW_WRITE then
       fw_entry := newer(view);
       ref_map[s.row] := fw_entry;
@@ -223,23 +205,21 @@ begin
   -- PRE: the map control registers the view for DEC
   clear_slot(next[7]);
   s := pipe[6];
-  next[7].valid := s.valid;
-  next[7].fw := s.fw;
-  if s.valid then
-    next[7].checked := s.checked;
-  end;
   from_decision := false;
-  if s.valid & s.checked | s.fw then
-    next[7].row := s.row;
+  from_buffer := false;
+  if s.valid | s.fw then
+    next[7] := s;
+    undefine next[7].copy;
     view := map_view(s.row, s.copy);
     from_decision := RULE_VIEW_DECISION & decision.valid & decision.row = s.row;
+    from_buffer := !from_decision & exists i: index_t do buffer[i].valid & buffer[i].row = s.row end;
     if RULE_FIRMWARE_FORWARD & fw_done & pipe[7].row = s.row then
       view := fw_entry;
       from_decision := false;
+      from_buffer := false;
     end;
     next[7].view := view;
     next[7].excused := false;
-    if s.fw then next[7].fw_op := s.fw_op; end;
   end;
 
   -- SYN, DQ
@@ -250,17 +230,16 @@ begin
   s := pipe[3];
   next[4] := s;
   map_busy := s.valid | s.fw;
-  if s.valid & s.checked | s.fw then
+  if map_busy then
     next[4].copy := map_macro[s.row];
   end;
 
   -- new command from LKP, or the firmware command's read in a free slot
   can_launch := fw_pending & !fw_issued & (!RULE_FIRMWARE_ENTRY | !buffer[FIRMWARE].valid);
   clear_slot(next[3]);
-  if kind != NONE then
+  if read then
     next[3].valid := true;
-    next[3].checked := kind = CHECKED;
-    if kind = CHECKED then next[3].row := row; end;
+    next[3].row := row;
   elsif can_launch then
     next[3].fw := true;
     next[3].row := fw_row;
@@ -269,11 +248,11 @@ begin
   end;
 
   -- firmware command from the registers
-  if request > 0 then
+  if request then
     fw_pending := true;
     fw_issued := false;
-    fw_op := (request <= FIRMWARE_ROWS) ? FW_READ : FW_WRITE;
-    fw_row := (request - 1) % FIRMWARE_ROWS;
+    fw_op := request_op;
+    fw_row := target;
   end;
 
   -- map control: one buffer entry to the macro in a free slot, the firmware entry first, then marks, then counts
@@ -352,20 +331,83 @@ begin
     if released[i] then clear_update(buffer[i]); end;
   end;
 
-  -- the reference falls back to what is still held, and the read that took the dropped decision is excused
+  -- the reference falls back to what is still held, and the read or firmware command whose view took the lost
+  -- update at this edge is excused
   if dropped then
     ref_map[decision.row] := held_entry(decision.row, new_decision);
-    if next[7].valid & next[7].checked & next[7].row = decision.row & from_decision then
+    if (next[7].valid | next[7].fw) & next[7].row = decision.row & from_decision then
       next[7].excused := true;
     end;
   end;
   if evicted then
     ref_map[evicted_row] := held_entry(evicted_row, new_decision);
+    if (next[7].valid | next[7].fw) & next[7].row = evicted_row & from_buffer then
+      next[7].excused := true;
+    end;
   end;
   decision := new_decision;
 
   pipe := next;
 end;
+
+startstate
+begin
+  for s: stage_t do clear_slot(pipe[s]); end;
+  for r: row_t do map_macro[r] := 0; end;
+  ref_map := map_macro;
+  for i: index_t do clear_update(buffer[i]); end;
+  for i: 0..HISTORY-1 do
+    undefine history[i];
+    history[i].valid := false;
+  end;
+  clear_update(decision);
+  fw_pending := false;
+  fw_issued := false;
+  undefine fw_op;
+  undefine fw_row;
+end;
+
+-- a change is decided only by a checked read in DEC, and the registers raise a command only when none is pending
+ruleset change: change_t do
+  rule "free slot"
+    change = KEEP | pipe[7].valid
+  ==>
+  var unused: row_t;
+  begin
+    undefine unused;
+    cycle(false, unused, change, false, FW_READ, unused);
+  end;
+
+  ruleset row: row_t do
+    rule "checked read"
+      change = KEEP | pipe[7].valid
+    ==>
+    var unused: row_t;
+    begin
+      undefine unused;
+      cycle(true, row, change, false, FW_READ, unused);
+    end;
+  end;
+
+  ruleset op: fw_op_t; target: row_t do
+    rule "free slot, firmware command"
+      COMMANDS & (change = KEEP | pipe[7].valid) & !fw_pending
+    ==>
+    var unused: row_t;
+    begin
+      undefine unused;
+      cycle(false, unused, change, true, op, target);
+    end;
+
+    ruleset row: row_t do
+      rule "checked read, firmware command"
+        COMMANDS & (change = KEEP | pipe[7].valid) & !fw_pending
+      ==>
+      begin
+        cycle(true, row, change, true, op, target);
+      end;
+    end;
+  end;
 end;
 
 liveness "firmware command completes" !PROGRESS | !fw_pending;

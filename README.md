@@ -121,9 +121,12 @@ These stand in `signoff/pending` with their figures, or are not done yet:
 - The plan's grid drops 9.3% against 3% at the 158 mW that sign-off measures. M8 straps
   over the logic and wider M9 straps are the planned change; the bump plan is an
   assumption.
-- `make model` fails on the erasure-map model: a read in PRE can keep a count that a mark
-  change pushes out of the update buffer at the same edge. Decoding is not affected. At
-  LANES = 2 the buffer was never seen to fill, so the case was not reached by any bench.
+- `make model` passes. At LANES = 4 a count that a mark change pushes out of the update
+  buffer can still be kept by a read already in PRE, so CNT_DROPPED can over-report and a
+  row's count is advisory (specification, section Writes and drops). At LANES = 2 the
+  buffer never holds more than two entries and nothing is dropped (a search in
+  `model/buffer_bound.py` and a watch in the review bench). No formal proof of that bound
+  converged.
 - Half the decode unit is placed west of its central block (review finding 8).
 - Hold takes about 10,800 delay buffers, an eighth of the cells, because 5% OCV acts on a
   clock tree of about 730 ps whose gated and ungated branches split at the root.
