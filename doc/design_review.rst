@@ -136,9 +136,14 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
        is a decode block without macros, sized from the lane area at about 65% density.
      - first floorplan and placement run in ``runs/``, with the decode block's area and
        density in the run record
-     - pending. In run P3 the block holds only 902 of the decode unit's 2,097 µm² (local
-       density 34.8%), and the rest spread west along the south band. The loop still
-       meets timing (+31.3 ps), but the placement does not yet show the fix
+     - open, kept as placed. In run R6 the block holds 39% of the decode unit's 2,135
+       µm² (30% local density) and the lanes spread west, pulled by the map's view
+       register and update buffer, which the buffer's write into the map (+16.2 ps)
+       ties to the west end. The mark loop keeps +8.4 ps at SS after global routing and
+       -10.8 ps with the late update's +10% wire capacitance. A placement trial with the
+       lanes fenced at 65% in the block's middle made the loop about 20 ps worse
+       (-5.6 ps at placement), so no region is used (``scripts/decode_spread.tcl``, run
+       record R6). The loop's margin for the update is left to the ECO
    * - 9
      - With a firmware mark on a healthy macro, a clean read (S = 0) also passed the
        erasure-only test and was reported as erasure-corrected.
