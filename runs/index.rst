@@ -36,6 +36,10 @@ R5    2026-12-20  1ee0bed          2      GDS and whole  +6.1      0        -22.
                   (RTL), 3d788a8          sign-off run
                   (flow)                  (slack by
                                           sign-off)
+R6    2026-12-21  1ee0bed          2      GDS and whole  +5.9      0        -0.7    0         0        11,914      78,563    52.1
+                  (RTL), 686135e          sign-off run
+                  (flow)                  (slack by
+                                          sign-off)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -56,6 +60,10 @@ Records:
 * ``r5_plan_grid_routed.rst`` (R5): the plan's grid with single-cut rail stacks routed to
   GDS, setup closed by flavour swaps on the routed database, the lost router patches, the
   IR drop of the plan's grid and the second whole sign-off run (SIGNOFF FAIL).
+* ``r6_mesh_and_tree.rst`` (R6): the M5-to-mesh grid chosen by static drop on R5's
+  placement, the clock tree of equal branches, hold with a margin before routing, routing
+  to convergence and the third whole sign-off run (SIGNOFF FAIL on the record check, one
+  hold endpoint open).
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

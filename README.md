@@ -9,19 +9,19 @@ the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED p
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 The design is built with two decode lanes (LANES = 2).
 
-![Routed layout, M3 to M7 (run R5)](runs/r5_routed.png)
+![Routed layout, M3 to M7 (run R6)](runs/r6_routed.png)
 
-Run R5 after detailed routing (RTL 1ee0bed, flow 2d2be6e): signal wires on M3 (green), M4
-(orange), M5 (red), M6 (purple) and M7 (teal), macro outlines in black. The power straps on
-M8 and M9 are not drawn; the dotted columns are the via stacks from the rails up to each M9
-strap.
+Run R6 after detailed routing (RTL 1ee0bed, flow 686135e): signal wires on M3 (green), M4
+(orange), M5 (red), M6 (purple) and M7 (teal), macro outlines in black. The evenly spaced
+red columns are the M5 supply straps, which take the rails up to the M8 and M9 mesh (not
+drawn).
 
-**The bank is not signed off.** The latest whole sign-off run, on run R5, ended in
-SIGNOFF FAIL (runs/r5_plan_grid_routed.rst; every failing item stands in
-`signoff/pending`). R5 is the first GDS on the plan's power grid. Its routing was stopped
-after two passes with 6,095 router violations, hold misses by 22 ps at FF after routing,
-slew by up to 50 ps at 58 pins, and static IR drop is 9.3% against 3%. The late-update
-ECO has not been started.
+**The bank is not signed off.** The latest whole sign-off run, on run R6, ended in
+SIGNOFF FAIL with 27 checks passed (runs/r6_mesh_and_tree.rst). It failed on the record
+check, because R6's figures differ from those recorded for R5, and one hold endpoint
+stays open: a scan input misses hold at FF by 0.66 ps (`signoff/pending`). Routing,
+DRC, LVS, static drop, slew and setup now pass. The late-update ECO is written but has
+not been run to sign-off.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -32,27 +32,28 @@ failing test, cited in its commit message.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +6.1 ps by sign-off after routing, after 75 LVT to SLVT swaps on the routed database | R5 |
-| hold at FF, TT and SS | slack >= 0 | -22.3 ps at FF (753 endpoints), -17.5 ps at TT, -14.0 ps at SS by sign-off after routing | R5 |
-| APB clock, asynchronous | 5 ns, crossings bounded | crossings pass (sign-off) | R5 |
-| scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27); hold in shift mode as in func | R5 |
-| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass; the ports' slack is in the slack figures above | R5 |
-| SLVT share | at most 32% of cells | 0.23% (190 of 84,156 cells), own check | R5 |
+| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +5.9 ps by sign-off after routing, after 2 LVT to SLVT swaps on the routed database | R6 |
+| hold at FF, TT and SS | slack >= 0 | FF -0.66 ps at one endpoint (`scan_in[5]` to a scan input of column 4), TT +6.2 ps, SS +18.0 ps, by sign-off | R6 |
+| APB clock, asynchronous | 5 ns, crossings bounded | crossings pass (sign-off) | R6 |
+| scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27 checks, 24 chains); shift-mode timing passes | R6 |
+| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass; the ports' slack is in the slack figures above | R6 |
+| SLVT share | at most 32% of cells | 0.10% (81 of 78,563 cells), own check | R6 |
 | hit latency | at most 12 cycles | 12 cycles on every bench run | bench, 1ee0bed |
 | read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | bench, 1ee0bed |
-| starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 53.0% routed | R5 |
-| static IR drop | 3% per rail | VDD 9.35%, VSS 9.19% on the plan's grid, worst at macros; the logic up to 55 mV (7.9%) | R5 |
-| routing, DRC, LVS | clean | 6,095 router violations after two passes; sign-off: 4,900 routing violations and 203 shorts (2,814 of them M6 spacing at the rail stacks), 108 LVS shorts, 564 deck shapes | R5 |
-| size | about 50,000 cells, 22 macros | 68,006 synthesised (sign-off's size check passes), 69,252 placed, 84,156 after routing with the clock tree and about 10,400 hold buffers | R5 |
-| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R5 |
-| coverage | 90% of lines and branches | pass (main bench alone 99.6% and 99.4%) | R5 sign-off run |
-| mutants | 26 of 30 and 14 of 20 | both items pass | R5 sign-off run |
-| equivalence, structure, gate-level bench | pass | pass on the final netlist | R5 |
+| starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 52.1% routed | R6 |
+| static IR drop | 3% per rail | VDD 2.04% (14.3 mV, at the erasure map), VSS 1.46% (10.2 mV), at 154.2 mW on the workload | R6 |
+| routing, DRC, LVS | clean | router converged to 0 violations in five passes; sign-off's routing, drc and lvs pass | R6 |
+| size | about 50,000 cells, 22 macros | 67,783 synthesised (sign-off's size check passes), 69,252 placed, 78,563 after routing with the clock tree and 7,678 hold buffers | R6 |
+| clock tree latency | about 400 ps at SS (plan) | 492 ps mean (456 to 511) at SS, regions' means within 18 ps, own script | R6 |
+| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R6 |
+| coverage | 90% of lines and branches | pass (main bench alone 99.6% and 99.4%) | R6 sign-off run |
+| mutants | 26 of 30 and 14 of 20 | both items pass | R6 sign-off run |
+| equivalence, structure, gate-level bench | pass | pass on the final netlist | R6 |
 
-The second whole sign-off run on R5 ended in SIGNOFF FAIL: 21 checks passed, routing,
-ir, drc, lvs, slack (hold) and electrical (slew) are open on the pending list, and
-parasitics failed only on a pending row with nothing left under it, which was then
-removed. R4's run, on a trial grid, is in runs/r4_routed_and_signed.rst.
+R6's whole sign-off run passed lock, design, bench, size, structure, placement,
+crossings, grid, coverage, equiv, parasitics, electrical, corners, lvs, power, macros,
+ir, gatesim, routing, rtl, exceptions, clocks, constrained, sdc, mutants, drc and goals.
+R5's run, on the plan's first grid, is in runs/r5_plan_grid_routed.rst.
 
 ## Using it
 
@@ -65,9 +66,9 @@ removed. R4's run, on a trial grid, is in runs/r4_routed_and_signed.rst.
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make model` | the Murphi model checks (Debian package rumur; outside CI) |
 
-A stage is rebuilt when the content of its inputs changes. `make ci` took 27 minutes
-from a clean clone with `SIGNOFF_JOBS=5`, over the 20 minutes aimed at, mostly in the
-mutants check and global placement.
+A stage is rebuilt when the content of its inputs changes. `make ci` took 23 to 27
+minutes from a clean clone while the flow and the bench checks ran one after the other,
+over the 20 minutes aimed at. They now run side by side; the new time is not measured yet.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
@@ -88,6 +89,11 @@ on a bad input:
 | `flow/route_repair.tcl` (the repair on the routed database changes only flavour twins) | a resizing repair in place of the swaps: `repair changed ... from INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_L, which is not its flavour twin`, stage stopped |
 | `scripts/four_state_sim.sh` | `--broken-model tag` or `map` (read data unknown): `four_state_sim: FAIL` |
 | `model/run_tests.py` | 45 deliberately broken copies of the model, each failing at least one test |
+| `model/buffer_bound.py` (the update buffer holds at most two entries at LANES = 2) | DRD allowed in both parities: `FAILED, 6 entries reached` |
+| `scripts/clock_report.tcl` (latency by corner and region, port registers, clock cells) | a placed database without a tree: `FAIL no clock buffer found below the clk port`, exit 1 |
+| `scripts/decode_spread.tcl` (decode placement, wire and loop slack) | a database without routes: `FAIL the database holds neither detailed nor global routes`, exit 1 |
+| `scripts/rc_correlation.tcl` (estimate against extraction) | an empty build folder: `[ERROR FLW-0092] estimate current failed` |
+| `scripts/power_groups.py` (power by group from a power report) | a power figure `abc`: `unreadable line`, exit 1 |
 
 ## Contents
 
@@ -95,6 +101,7 @@ on a bad input:
 |---|---|
 | `doc/spec.rst` | specification: code, pipeline, map policy, resets, floorplan, clocks, scan, power, RTL freeze |
 | `doc/interface.rst` | ports, formats, registers, timing and every collision outcome |
+| `doc/integration.rst` | integration notes: views, pins, clocks, resets, scan, supply entry points, the update's cost |
 | `doc/design_review.rst` | the review findings, their fixes and what covers each |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking bench, a review-case bench and a coverage bench, the reference, error-injection package and macro models |
@@ -109,27 +116,27 @@ on a bad input:
 
 These stand in `signoff/pending` with their figures, or are not done yet:
 
-- Run R5's second whole sign-off run left routing, drc, lvs, ir, hold and electrical slew
-  open; each item stands in `signoff/pending` with its figure.
-- Routing stops after two passes (about two hours on 12 threads). The single-cut rail
-  stacks cut M3 shorts from 4,663 to 346 in the first pass, but their square M6 pads are
-  wide metal under the kit's table and left 2,814 M6 spacing violations, and pdngen
-  refused the kit's VIA56 and VIA67 in their place. Routing to convergence is not done.
-- Any repair that adds a cell after routing sends the router back to a full pass, so hold
-  (-22 ps at FF on extracted wires) and slew must be repaired before routing with margin.
-  The repair stage on the routed database only swaps flavours.
-- The plan's grid drops 9.3% against 3% at the 158 mW that sign-off measures. M8 straps
-  over the logic and wider M9 straps are the planned change; the bump plan is an
-  assumption.
-- `make model` passes. At LANES = 4 a count that a mark change pushes out of the update
-  buffer can still be kept by a read already in PRE, so CNT_DROPPED can over-report and a
-  row's count is advisory (specification, section Writes and drops). At LANES = 2 the
-  buffer never holds more than two entries and nothing is dropped (a search in
-  `model/buffer_bound.py` and a watch in the review bench). No formal proof of that bound
-  converged.
-- Half the decode unit is placed west of its central block (review finding 8).
-- Hold takes about 10,800 delay buffers, an eighth of the cells, because 5% OCV acts on a
-  clock tree of about 730 ps whose gated and ungated branches split at the root.
-- The late kit update and its ECO have not been started.
+- One hold endpoint misses at FF by 0.66 ps on R6 (`scan_in[5]` into a scan input of
+  column 4, whose fill gate's branch comes 55 ps after the tree's mean, against which the
+  port is timed). Any cell added after routing costs the router a full pass, so the
+  remedy is a larger hold margin at that kind of pin before routing.
+- The record check fails until a run with `--record` writes R6's figures into
+  `runs/signoff.csv`.
+- The late kit update and its ECO (`flow/eco.mk`, `make eco`) are written and were run on
+  R5's database, but not yet on R6 or to sign-off; the ECO's own sign-off configuration is
+  `signoff/lopburi_bank-eco.toml`.
+- The mark loop and the tag compare keep +8.4 and +5.7 ps at SS after global routing and
+  lose about 19 ps with the update's +10% wire capacitance (`scripts/decode_spread.tcl`),
+  against the 35 ps that the specification asks first closure to keep for the update.
+- The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
+  registers within a region spread over 25 to 49 ps.
+- Review finding 8 stays open: the decode lanes spread west of the decode block. A fenced
+  trial made the mark loop about 20 ps worse, so the placement is kept.
 - LANES = 4 is not run by sign-off, and its update buffer can drop a mark (specification,
-  section Writes and drops).
+  section Writes and drops). At LANES = 2 the buffer never holds more than two entries (a
+  search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
+  that bound converged.
+- The supply entry points are an assumed bump plan (doc/integration.rst, section Supply).
+- The layer RC that makes global route's estimate match extraction was found on R5
+  (`scripts/rc_correlation.tcl`) but is not in the flow; R6's gap was small enough for the
+  10 ps hold margin at all but one endpoint.
