@@ -12,7 +12,7 @@ Items 11 to 16 were worked through later, against the RTL as built, and were fou
 already handled by it. The specification now states each rule and its reason, and the
 tests named for them are the review bench's cases. Items 17 to 21 concern the clock tree
 and the power grid, and were worked through after run R5. Their fixes are in the
-specification, and the runs that cover them are still to come.
+specification, and run R6 covers all but the last.
 
 Bench runs are named by their ``+test=`` argument, and every one passes at LANES = 2.
 The Murphi models and the update buffer's bound are checked by ``make model``, and every
@@ -257,9 +257,12 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - M8 and M9 are used at high density, and the drop is shared out from values per
        square.
      - static IR analysis of the placed design before routing and sign-off's ir check
-       on the routed design, each compared with the specification's share-out.
-       Planned: next routed run.
-     - pending
+       on the routed design, each compared with the specification's share-out, run
+       R6
+     - closed. Before routing the estimate on R5's placement gave 14.6 mV on VDD and
+       10.2 mV on VSS, on R6's placement 14.2 and 10.1 mV. Sign-off on R6's routed
+       design measured 14.3 mV (2.04%) and 10.2 mV (1.46%), within the share-out's
+       19 mV
    * - 18
      - Via stacks from every rail up to M9 block M6. Each stack leaves a 0.054 µm M6
        pad, which is wide metal under the kit's table and needs 0.072 µm of spacing.
@@ -269,8 +272,9 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - The rails reach the mesh through vertical M5 straps, and every M5 strap is
        joined to every M8 strap of its net.
      - global routing, and the detailed router's violation table after each pass with
-       M6 spacing counted, against R5's. Planned: next routed run.
-     - pending
+       M6 spacing counted, against R5's, run R6
+     - closed. M6 spacing after the first pass fell from 7,079 to 55, and the router
+       converged to zero in five passes. Sign-off's routing, drc and lvs pass
    * - 19
      - A repeated clock spine with a tap for each column pair is not balanced by its
        structure. At SS the tap of the farthest column pair comes 50 to 60 ps after
@@ -278,8 +282,10 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - serious
      - Branches of equal length from the centre, an H-tree laid along the strip.
      - register latency by column at SS from ``scripts/clock_report.tcl``, and the
-       slack of the worst syndrome-tree path after routing. Planned: next routed run.
-     - pending
+       slack of the worst syndrome-tree path after routing, run R6
+     - closed. The regions' mean latencies at SS lie within 18.3 ps, the decode block
+       +6.3 and -1.7 ps against the end column pairs. Setup after routing passes at
+       +5.9 ps at SS, worst on the tag compare, not on a syndrome tree
    * - 20
      - The ends of the strip size the mesh. With bumps on a 50 µm pitch for each net,
        the last bump of one net can be 25 to 50 µm from an end, and with R5's strap
@@ -287,17 +293,20 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - serious
      - M8 and M9 are sized for the worst bump phase, or the integration notes require
        a bump of each net within 25 µm of each end of the strip.
-     - the IR map of the routed design, with the location of its worst point.
-       Planned: next routed run.
-     - pending
+     - the IR map of the routed design, with the location of its worst point, run R6
+     - closed for the analysed bump plan, in which one net's last bump lies 36 to
+       37.5 µm from an end: the worst point is the erasure map's macro at 14.3 mV,
+       not a strip end. The integration notes state that bump distance as what the
+       block needs
    * - 21
      - The grid is frozen for the ECO but was sized on the power before the kit
        update. The 10% more wire capacitance and the x1 cells that replace smaller
        ones raise the logic's power by about 6 mW.
-     - minor
+     - medium
      - At least 2 mV of the 21 mV budget is kept in reserve.
-     - sign-off's ir check on the design after the ECO. Planned: next routed run.
-     - pending
+     - sign-off's ir check on the design after the ECO
+     - pending. R6 keeps 6.7 mV below the limit on VDD, more than the 2 mV reserve;
+       the ECO has not been run on R6
 
 The review also recomputed the following and found them within budget: the outline
 against the macro sizes and the pin count of each edge, the tag path, the address

@@ -1083,7 +1083,8 @@ as sign-off did. With the grid above built on R5's placement and the same power 
 and at most 9.1 mV in the logic, whose mean is 3.8 mV. The M8 pitch was set by that
 comparison: at 10.8 µm the erasure map dropped 23.1 mV, and four cuts a layer in the M5
 to M8 stacks instead of two gave 16.8 mV. Wider M9 straps (2.0 µm) gained little
-(21.7 mV at the 10.8 µm pitch).
+(21.7 mV at the 10.8 µm pitch). Sign-off on run R6's routed design, at 154.2 mW, measured 14.3 mV
+(2.04%) on VDD at the erasure map and 10.2 mV (1.46%) on VSS.
 
 Supply entry points
 -------------------
