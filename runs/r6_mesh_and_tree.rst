@@ -212,7 +212,13 @@ early derate), and column 4's fill gate clocks its register at 341 ps, 55 ps lat
 delay chain stages were already in the path. A third is a new cell, which would cost the
 router a full pass on the routed database, so the miss stays open in
 ``signoff/pending``. The record check compares the run's main figures with
-``runs/signoff.csv``, which still held R5's. A second run with ``--record`` writes R6's.
+``runs/signoff.csv``, which still held R5's. A second whole run,
+``signoff run signoff/lopburi_bank.toml --record -j 10`` on the same database (05:00 to
+05:52, with an ECO route of another database stopped at 05:20 for memory), wrote R6's
+figures there and ended::
+
+    SIGNOFF OPEN lopburi_bank (not signed off): 27 passed; open: slack; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
 
 Power by group (``scripts/power_groups.py`` on sign-off's power report), in mW:
 

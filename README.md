@@ -16,11 +16,10 @@ Run R6 after detailed routing (RTL 1ee0bed, flow 686135e): signal wires on M3 (g
 red columns are the M5 supply straps, which take the rails up to the M8 and M9 mesh (not
 drawn).
 
-**The bank is not signed off.** The latest whole sign-off run, on run R6, ended in
-SIGNOFF FAIL with 27 checks passed (runs/r6_mesh_and_tree.rst). It failed on the record
-check, because R6's figures differ from those recorded for R5, and one hold endpoint
-stays open: a scan input misses hold at FF by 0.66 ps (`signoff/pending`). Routing,
-DRC, LVS, static drop, slew and setup now pass. The late-update ECO is written but has
+**The bank is not signed off.** The latest whole sign-off run, on run R6 with
+`--record`, ended in SIGNOFF OPEN with 27 checks passed (runs/r6_mesh_and_tree.rst). One
+hold endpoint stays open: a scan input misses hold at FF by 0.66 ps (`signoff/pending`).
+Routing, DRC, LVS, static drop, slew and setup now pass. The late-update ECO is written but has
 not been run to sign-off.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
@@ -120,8 +119,6 @@ These stand in `signoff/pending` with their figures, or are not done yet:
   column 4, whose fill gate's branch comes 55 ps after the tree's mean, against which the
   port is timed). Any cell added after routing costs the router a full pass, so the
   remedy is a larger hold margin at that kind of pin before routing.
-- The record check fails until a run with `--record` writes R6's figures into
-  `runs/signoff.csv`.
 - The late kit update and its ECO (`flow/eco.mk`, `make eco`) are written and were run on
   R5's database, but not yet on R6 or to sign-off; the ECO's own sign-off configuration is
   `signoff/lopburi_bank-eco.toml`.
