@@ -196,6 +196,9 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(B)/5_1_global.odb -j $(SIGNOFF_JOBS)
 	@echo "CI: 5 passed, 0 failed"
 
+# The late kit update and its ECO on the frozen routed database
+include flow/eco.mk
+
 # Scan shift simulation of a gate-level netlist, by default the final one
 NETLIST ?= $(B)/6_final.v
 

@@ -1,0 +1,72 @@
+# ECO of lopburi_bank for the late kit update, included by the Makefile. It starts from the frozen flow's final
+# database and writes to $(B)/kit_update and $(B)/eco. An RTL or test change for an ECO would be a patch in eco/,
+# applied by make to a copy of the checkout; this one changes cells and wires only, so it has none.
+
+.PHONY: kit-update eco eco-views eco-signoff
+
+ECO_SETTINGS := $(SETTINGS) $(LATE_SETTINGS) flow/eco_settings.tcl
+KIT_UPDATE := $(B)/kit_update/banned_cells.txt
+
+kit-update: $(KIT_UPDATE)
+eco: $(B)/eco/6_final.gds $(B)/eco/6_final.spef
+
+# Updated kit: banned cells, extraction rules and layer RC, derived from the installed kit at build time
+$(B)/hash/kit_update.sha: FORCE
+	$(call hash,scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*))
+
+$(KIT_UPDATE): $(B)/hash/kit_update.sha
+	@mkdir -p $(B)/logs
+	python3 scripts/kit_update.py $(B)/kit_update > $(B)/logs/kit_update.log || { tail -5 $(B)/logs/kit_update.log; exit 1; }
+	@tail -4 $(B)/logs/kit_update.log
+
+# ECO stages, each redone when the content of its inputs changes
+$(B)/hash/eco_extract.sha: $(B)/6_final.odb $(KIT_UPDATE) FORCE
+	$(call hash,$< $(B)/6_final.spef $(B)/kit_update/rcx_patterns.rules flow/eco_extract.tcl $(ECO_SETTINGS) $(SDC))
+$(B)/hash/eco.sha: $(B)/eco/frozen.spef FORCE
+	$(call hash,$< $(B)/6_final.odb $(B)/kit_update/banned_cells.txt $(B)/kit_update/layer_rc.tcl flow/eco.tcl \
+	  flow/eco_replace.tcl $(ECO_SETTINGS) $(SDC))
+$(B)/hash/eco_route.sha: $(B)/eco/eco_placed.odb FORCE
+	$(call hash,$< flow/eco_route.tcl $(ECO_SETTINGS))
+$(B)/hash/eco_final.sha: $(B)/eco/6_final.odb FORCE
+	$(call hash,$< $(B)/kit_update/rcx_patterns.rules flow/eco_final.tcl $(ECO_SETTINGS) $(SDC))
+
+$(B)/eco/frozen.spef: $(B)/hash/eco_extract.sha
+	@mkdir -p $(B)/eco $(B)/logs
+	$(OPENROAD) -log $(B)/logs/eco_extract.log flow/eco_extract.tcl
+
+$(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
+	$(OPENROAD) -log $(B)/logs/eco.log flow/eco.tcl
+
+$(B)/eco/6_final.odb: $(B)/hash/eco_route.sha
+	$(OPENROAD_LATE) -log $(B)/logs/eco_route.log flow/eco_route.tcl
+
+$(B)/eco/6_final.spef: $(B)/hash/eco_final.sha
+	$(OPENROAD) -log $(B)/logs/eco_final.log flow/eco_final.tcl
+
+# GDS as in the frozen flow, with a technology file whose LEF paths count from the ECO's DEF folder
+$(B)/eco/klayout.lyt: $(SETTINGS)
+	@mkdir -p $(B)/eco
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(LAYOUT_LEFS) --reference-dir $(B)/eco
+
+$(B)/eco/6_final.gds: $(B)/eco/6_final.odb $(B)/eco/klayout.lyt
+	@mkdir -p $(B)/logs
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(B)/eco/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/eco/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/eco_gds.log 2>&1 || { tail -20 $(B)/logs/eco_gds.log; exit 1; }
+
+# Hand-off views of the ECO'd database: the frozen flow's view script, one session a corner, on the ECO folder
+eco-views: $(B)/eco/views/$(DESIGN)_SS.lib $(B)/eco/views/$(DESIGN)_TT.lib $(B)/eco/views/$(DESIGN)_FF.lib
+
+$(B)/eco/views/$(DESIGN)_%.lib: $(B)/eco/6_final.spef flow/views.tcl
+	BUILD_DIR=$(B)/eco CORNER=$* $(OPENROAD) -log $(B)/logs/eco_views_$*.log flow/views.tcl
+
+# Sign-off of the ECO: the project's own checks, then the whole sign-off run of its configuration
+eco-signoff: eco eco-views
+	python3 scripts/kit_update.py --check-only $(B)/kit_update
+	ODB=$(B)/eco/6_final.odb $(OPENROAD) -log $(B)/logs/eco_banned.log scripts/check_banned_cells.tcl
+	ODB=$(B)/eco/6_final.odb $(OPENROAD) -log $(B)/logs/eco_frozen.log scripts/check_eco_frozen.tcl
+	STAGE=final ODB=$(B)/eco/6_final.odb $(OPENROAD) -log $(B)/logs/eco_check_final.log scripts/check_targets.tcl
+	$(MAKE) scan-shift NETLIST=$(B)/eco/6_final.v
+	signoff run signoff/$(DESIGN)-eco.toml -D build_dir=$(B) -j $(SIGNOFF_JOBS)

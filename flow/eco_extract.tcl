@@ -1,0 +1,34 @@
+# Frozen database under the updated kit: extraction with the updated rules, and timing before the ECO with the
+# kit's rules and with the updated ones. Nothing here is written to the database, because extract_parasitics
+# drops the router's patches; flow/eco.tcl reads the frozen database afresh with this SPEF.
+source flow/settings.tcl
+source flow/late_settings.tcl
+source flow/eco_settings.tcl
+
+read_db $frozen_db
+file mkdir $eco_dir
+
+# Parasitics with the updated rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_dir/frozen.spef
+
+# Timing by corner, as in the final stage
+source $platform_dir/liberty_suppressions.tcl
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+
+# The frozen flow's SPEF, extracted with the kit's rules, then the updated one
+foreach {name spef} [list frozen_kit_rules $build_dir/6_final.spef frozen_updated_rules $eco_dir/frozen.spef] {
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $spef
+  }
+  report_eco_timing $name {SS TT FF}
+}

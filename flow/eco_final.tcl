@@ -1,0 +1,28 @@
+# Parasitics and timing of the ECO'd database, extracted with the updated rules
+source flow/settings.tcl
+source flow/late_settings.tcl
+source flow/eco_settings.tcl
+
+read_db $eco_dir/6_final.odb
+
+# The updated rules hold one process corner, as the kit's do, so the three timing corners share one SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_dir/6_final.spef
+
+# Reports by corner, as in the final stage
+source $platform_dir/liberty_suppressions.tcl
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $eco_dir/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+report_eco_timing eco_final {SS TT FF}
+report_design_area

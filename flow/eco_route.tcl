@@ -1,0 +1,41 @@
+# Detailed routing of the nets that flow/eco.tcl changed, then fill and the ECO'd database
+source flow/settings.tcl
+source flow/late_settings.tcl
+source flow/eco_settings.tcl
+
+read_db $eco_dir/eco_placed.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Only the nets that flow/eco.tcl left without wires are routed. Every other net loses its guides, so that the
+# router takes its wires as they are. With all guides kept, the router took every net through track assignment
+# again and held 35 GB an hour into its first pass.
+set held 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr held
+  }
+}
+utl::info FLW 90 "$held routed nets kept as they are"
+detailed_route -output_drc $eco_report_dir/eco_route_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+
+# Fill by flavour, as in the final stage
+set fill_by_flavour {}
+foreach cell $fill_cells {
+  lappend fill_by_flavour $cell [string map {_75t_L _75t_SL} $cell]
+}
+filler_placement $fill_by_flavour
+global_connect
+check_placement -verbose
+
+set changes [frozen_layout_changes [ord::get_db_block] $frozen_db]
+if {[llength $changes] > 0} {
+  utl::error FLW 79 "the ECO changed what is frozen: [join [lrange $changes 0 9] {; }]"
+}
+
+# The database and DEF are written here, and extraction is left to flow/eco_final.tcl, because
+# extract_parasitics drops the router's patches.
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog $eco_dir/6_final.v
+write_verilog -include_pwr_gnd $eco_dir/6_final_pg.v
