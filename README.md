@@ -119,9 +119,11 @@ These stand in `signoff/pending` with their figures, or are not done yet:
   column 4, whose fill gate's branch comes 55 ps after the tree's mean, against which the
   port is timed). Any cell added after routing costs the router a full pass, so the
   remedy is a larger hold margin at that kind of pin before routing.
-- The late kit update and its ECO (`flow/eco.mk`, `make eco`) are written and were run on
-  R5's database, but not yet on R6 or to sign-off; the ECO's own sign-off configuration is
-  `signoff/lopburi_bank-eco.toml`.
+- The late kit update and its ECO (`make kit-update`, `make eco`, `make eco-signoff`) are
+  written. The update's files are built and checked, and R6's frozen database holds no
+  banned cell. The ECO's repair step ran on R5's database, but its route of the touched
+  nets was stopped for memory, so no ECO'd database exists yet and
+  `signoff/lopburi_bank-eco.toml` has only been validated.
 - The mark loop and the tag compare keep +8.4 and +5.7 ps at SS after global routing and
   lose about 19 ps with the update's +10% wire capacitance (`scripts/decode_spread.tcl`),
   against the 35 ps that the specification asks first closure to keep for the update.
