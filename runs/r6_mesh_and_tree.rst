@@ -237,5 +237,28 @@ figures added
 total                158.27    154.17
 ===================  ========  ========
 
+The late update's cost on R6
+----------------------------
+
+``make build/lopburi_bank/eco/frozen.spef`` extracted R6's final database with the
+update's rules (M1 to M7 capacitance x1.1) and timed it against the kit's own extraction,
+with no cell changed (``flow/eco_extract.tcl``, functional mode, ``scan_en`` at 0):
+
+==========================  ======================  ======================
+slack, ps                   kit's rules             updated rules
+==========================  ======================  ======================
+setup at SS, WNS (TNS)      +5.9 (0)                -14.4 (-79.5)
+hold at FF / TT / SS        -2.9 / +3.4 / +15.9     -1.9 / +4.5 / +17.0
+slew, load, fanout misses   0                       0
+==========================  ======================  ======================
+
+The endpoints that fail at SS are the DEC registers of the lanes (``dec_q_candidate``,
+worst -14.4 ps in lane 1), that is the mark loop and PRE into DEC, one PRE register
+(-9.9 ps) and the tag compare into LKP (``lookup_status[14]``, -9.4 ps). So the ECO
+has about 15 ps of setup to recover on those paths, and R6 keeps none of the margin that
+the specification asks first closure to leave for the update. The database holds no
+banned cell (``scripts/check_banned_cells.tcl``: 0 of 227,655 instances, 248 cells
+banned).
+
 What was not done: the layer RC found on R5 was not put into the flow, no ECO was run on
 R6, and the views of R6 were built but not checked beyond their build.
