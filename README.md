@@ -124,9 +124,9 @@ These stand in `signoff/pending` with their figures, or are not done yet:
   banned cell. The ECO's repair step ran on R5's database, but its route of the touched
   nets was stopped for memory, so no ECO'd database exists yet and
   `signoff/lopburi_bank-eco.toml` has only been validated.
-- The mark loop and the tag compare keep +8.4 and +5.7 ps at SS after global routing and
-  lose about 19 ps with the update's +10% wire capacitance (`scripts/decode_spread.tcl`),
-  against the 35 ps that the specification asks first closure to keep for the update.
+- First closure keeps none of the setup margin that the specification asks for the late
+  update: R6's routed database, extracted with the update's rules, misses setup at SS by
+  14.4 ps (TNS -79.5 ps) on the lanes' DEC registers and the tag compare, before any ECO.
 - The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
   registers within a region spread over 25 to 49 ps.
 - Review finding 8 stays open: the decode lanes spread west of the decode block. A fenced
