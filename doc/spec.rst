@@ -1137,6 +1137,30 @@ expected to suffer, because the slower XORs and the added capacitance both lengt
 paths. The x1 cells that replace smaller ones can speed a few paths up, so the ECO
 checks hold again at FF.
 
+Late kit update by script
+-------------------------
+
+``scripts/kit_update.py`` applies the late update at build time. It derives the updated
+kit from the installed one and writes it to ``kit_update/`` in the build folder, and
+nothing from the kit is copied into the repository.
+
+The banned cells are found by query on the kit's Liberty files in all four flavours (L,
+SL, R and SRAM). Every cell whose drive is below x1 (xp2, xp25, xp33, xp5, xp67 and xp75)
+is banned, and so is every SLVT XOR2 and XNOR2 at any drive: 248 of 835 cells. Every
+Liberty cell counts as a logic cell. Fill, decap and tap cells have no Liberty view, so
+``FILLERxp5`` stays allowed, and tie cells exist only at x1. Adders are not counted as
+XOR cells, so SLVT ``FAx1`` stays allowed, while ``HAxp5`` is banned for its drive. The
+ECO replaces a banned instance by the smallest allowed cell of the same family at x1 or
+more, and a banned SLVT XOR or XNOR by its LVT equivalent.
+
+In the extraction rules each table row holds spacing, coupling capacitance, fringe
+capacitance and resistance. The update multiplies the coupling and fringe columns by 1.1
+in every OVER, UNDER, DIAGUNDER and OVERUNDER table of M1 to M7 (2,005 rows) and leaves
+the resistance tables, spacing and M8 upwards as they are. The layer RC of placement,
+repair and routing takes the kit's M1 to M7 capacitance x1.1 with resistance unchanged.
+The script checks its outputs against the kit and fails if any term is not exactly x1.1
+or anything else differs (seen on M4 left unscaled and on M5 unscaled in the layer RC).
+
 Estimates
 =========
 
