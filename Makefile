@@ -25,6 +25,7 @@ endif
 
 SETTINGS := flow/settings.tcl
 LATE_SETTINGS := flow/late_settings.tcl
+ROUTE_SETTINGS := flow/route_settings.tcl
 SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
 
 .PHONY: synth floorplan pdn scan global place tree cts groute route repair final gds views power-sources signoff ci-flow check-floorplan model clean ci FORCE
@@ -73,9 +74,9 @@ $(B)/hash/groute.sha: $(B)/6_cts.odb FORCE
 $(B)/hash/route.sha: $(B)/7_groute.odb FORCE
 	$(call hash,$< flow/detail_route.tcl $(SETTINGS) $(LATE_SETTINGS))
 $(B)/hash/repair.sha: $(B)/8_route.odb FORCE
-	$(call hash,$< flow/route_repair.tcl flow/route_swap.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
+	$(call hash,$< flow/route_repair.tcl flow/route_swap.tcl $(SETTINGS) $(LATE_SETTINGS) $(ROUTE_SETTINGS) $(SDC))
 $(B)/hash/final.sha: $(B)/8_1_repair.odb FORCE
-	$(call hash,$< flow/final.tcl $(SETTINGS) $(LATE_SETTINGS) $(SDC))
+	$(call hash,$< flow/final.tcl $(SETTINGS) $(LATE_SETTINGS) $(ROUTE_SETTINGS) $(SDC))
 
 $(B)/1_synth.v: $(B)/hash/synth.sha
 	@mkdir -p $(B)/logs $(B)/reports
@@ -119,12 +120,17 @@ $(B)/6_final.odb: $(B)/hash/final.sha
 # GDS: the routed DEF streamed by the flow's merge utility with the kit's cell layouts. The SRAM macros have
 # no layout in the kit and stay empty cells.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The RVT layouts serve the hold swaps on the routed database.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-$(B)/klayout.lyt: $(SETTINGS)
+$(B)/hash/layout_lefs.sha: FORCE
+	$(call hash,$(SETTINGS),$(LAYOUT_LEFS))
+
+$(B)/klayout.lyt: $(B)/hash/layout_lefs.sha
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(LAYOUT_LEFS) --reference-dir $(B)
 
@@ -133,11 +139,22 @@ $(B)/6_final.gds: $(B)/6_final.odb $(B)/klayout.lyt
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/6_gds.log 2>&1 || { tail -20 $(B)/logs/6_gds.log; exit 1; }
 
-# Hand-off views: netlist, SPEF and DEF come with the final stage; LEF and one Liberty model a corner, each
-# corner in a session of its own
-views: $(B)/views/$(DESIGN)_SS.lib $(B)/views/$(DESIGN)_TT.lib $(B)/views/$(DESIGN)_FF.lib
+# Hand-off views: abstract LEF and one Liberty model a corner, each corner in a session of its own, beside links to
+# the GDS, netlist, DEF and SPEF of the final stage and copies of the SDC of each mode. The kit's extraction rules
+# hold one process corner, so one SPEF serves SS, TT and FF.
+VIEW_LIBS := $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
-$(B)/views/$(DESIGN)_%.lib: $(B)/6_final.odb flow/views.tcl
+views: $(addprefix $(B)/views/,$(VIEW_LIBS)) $(B)/6_final.gds
+	$(call gather_views,$(B))
+
+define gather_views
+	cd $(1)/views && for view in 6_final.gds 6_final.v 6_final_pg.v 6_final.def 6_final.spef; do \
+	  ln -sfn ../$$view $(DESIGN)$${view#6_final}; done
+	cp $(SDC) $(1)/views/
+	python3 scripts/check_views.py $(1)/views $(1)/6_final.def $(1)/6_final.v
+endef
+
+$(B)/views/$(DESIGN)_%.lib: $(B)/6_final.odb flow/views.tcl $(ROUTE_SETTINGS)
 	CORNER=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
 
 # Supply entry points for the static IR run, from the power grid
@@ -153,7 +170,8 @@ ir-estimate:
 	ODB=$(IR_ODB) POWER=$(IR_POWER) REPORT=$(B)/reports/ir_estimate.rpt $(OPENROAD) -log $(B)/logs/ir_estimate.log \
 	  scripts/ir_estimate.tcl
 
-# Sign-off from a clean checkout: the flow to GDS, the views, the whole sign-off run and the project's own checks
+# Sign-off from a clean checkout: the flow to GDS, the views, the project's own checks and the whole sign-off run,
+# then the same for the late update's ECO on the frozen database
 signoff: $(B)/6_final.gds views
 	$(MAKE) power-sources
 	git diff --exit-code signoff/$(DESIGN).power.toml
@@ -162,6 +180,7 @@ signoff: $(B)/6_final.gds views
 	STAGE=start ODB=$(B)/2_floorplan.odb $(OPENROAD) -log $(B)/logs/check_start.log scripts/check_targets.tcl
 	STAGE=final ODB=$(B)/6_final.odb $(OPENROAD) -log $(B)/logs/check_final.log scripts/check_targets.tcl
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) eco-signoff
 
 # CI: the flow through global placement, its checks in both modes, and the floorplan and scan targets
 ci-flow: $(B)/5_1_global.odb

@@ -1106,8 +1106,11 @@ Threshold voltage and kit update
 ================================
 
 LVT is the base flavour. Synthesis maps to LVT, and the flops and clock tree stay LVT.
-SLVT is used only on paths that need it, at most 32% of cells. No other flavour is
-used.
+SLVT is used only on paths that need it, at most 32% of cells, and never for an XOR or
+XNOR. RVT is used for one purpose only: after detailed routing, a logic cell on a path
+that misses hold at FF may take its RVT twin, which is slower and has the same layout,
+so the swap needs no new wire. The swap is made only where the cell keeps 60 ps of setup
+slack at SS.
 
 The late kit update bans every logic cell below x1 drive and every SLVT XOR and XNOR,
 and adds 10% to the capacitance per unit length of M1 to M7. The ECO works on the
@@ -1136,6 +1139,10 @@ allows, as the Vt policy already asks, lowers what the ECO must recover. Hold is
 expected to suffer, because the slower XORs and the added capacitance both lengthen
 paths. The x1 cells that replace smaller ones can speed a few paths up, so the ECO
 checks hold again at FF.
+
+The flow takes no SLVT XOR or XNOR at any stage, so the first term is zero on this design
+and the ECO has none to replace. The aim is then 35 ps on every ``clk`` path, which the
+flow's last stage reaches by SLVT swaps of logic cells on the routed database.
 
 Late kit update by script
 -------------------------

@@ -4,7 +4,7 @@
 
 .PHONY: kit-update eco eco-views eco-signoff
 
-ECO_SETTINGS := $(SETTINGS) $(LATE_SETTINGS) flow/eco_settings.tcl
+ECO_SETTINGS := $(SETTINGS) $(LATE_SETTINGS) $(ROUTE_SETTINGS) flow/eco_settings.tcl
 KIT_UPDATE := $(B)/kit_update/banned_cells.txt
 
 kit-update: $(KIT_UPDATE)
@@ -25,7 +25,7 @@ $(B)/hash/eco_extract.sha: $(B)/6_final.odb $(KIT_UPDATE) FORCE
 	$(call hash,$< $(B)/6_final.spef $(B)/kit_update/rcx_patterns.rules flow/eco_extract.tcl $(ECO_SETTINGS) $(SDC))
 $(B)/hash/eco.sha: $(B)/eco/frozen.spef FORCE
 	$(call hash,$< $(B)/6_final.odb $(B)/kit_update/banned_cells.txt $(B)/kit_update/layer_rc.tcl flow/eco.tcl \
-	  flow/eco_replace.tcl $(ECO_SETTINGS) $(SDC))
+	  flow/eco_replace.tcl flow/eco_swap.tcl $(ECO_SETTINGS) $(SDC))
 $(B)/hash/eco_route.sha: $(B)/eco/eco_placed.odb FORCE
 	$(call hash,$< flow/eco_route.tcl $(ECO_SETTINGS))
 $(B)/hash/eco_final.sha: $(B)/eco/6_final.odb FORCE
@@ -37,6 +37,7 @@ $(B)/eco/frozen.spef: $(B)/hash/eco_extract.sha
 
 $(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
 	$(OPENROAD) -log $(B)/logs/eco.log flow/eco.tcl
+	$(OPENROAD) -log $(B)/logs/eco_swap.log flow/eco_swap.tcl
 
 $(B)/eco/6_final.odb: $(B)/hash/eco_route.sha
 	$(OPENROAD_LATE) -log $(B)/logs/eco_route.log flow/eco_route.tcl
@@ -45,7 +46,7 @@ $(B)/eco/6_final.spef: $(B)/hash/eco_final.sha
 	$(OPENROAD) -log $(B)/logs/eco_final.log flow/eco_final.tcl
 
 # GDS as in the frozen flow, with a technology file whose LEF paths count from the ECO's DEF folder
-$(B)/eco/klayout.lyt: $(SETTINGS)
+$(B)/eco/klayout.lyt: $(B)/hash/layout_lefs.sha
 	@mkdir -p $(B)/eco
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $@ --lef-files $(LAYOUT_LEFS) --reference-dir $(B)/eco
@@ -57,9 +58,10 @@ $(B)/eco/6_final.gds: $(B)/eco/6_final.odb $(B)/eco/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/eco_gds.log 2>&1 || { tail -20 $(B)/logs/eco_gds.log; exit 1; }
 
 # Hand-off views of the ECO'd database: the frozen flow's view script, one session a corner, on the ECO folder
-eco-views: $(B)/eco/views/$(DESIGN)_SS.lib $(B)/eco/views/$(DESIGN)_TT.lib $(B)/eco/views/$(DESIGN)_FF.lib
+eco-views: $(addprefix $(B)/eco/views/,$(VIEW_LIBS)) $(B)/eco/6_final.gds
+	$(call gather_views,$(B)/eco)
 
-$(B)/eco/views/$(DESIGN)_%.lib: $(B)/eco/6_final.spef flow/views.tcl
+$(B)/eco/views/$(DESIGN)_%.lib: $(B)/eco/6_final.spef flow/views.tcl $(ROUTE_SETTINGS)
 	BUILD_DIR=$(B)/eco CORNER=$* $(OPENROAD) -log $(B)/logs/eco_views_$*.log flow/views.tcl
 
 # Sign-off of the ECO: the project's own checks, then the whole sign-off run of its configuration

@@ -1,20 +1,17 @@
 # ECO of lopburi_bank for the late kit update, on the frozen routed database: banned cells replaced, timing
-# repaired under the updated parasitics, the changed cells legalised and their nets routed again globally.
-# flow/eco_route.tcl then routes them in detail.
+# repaired under the updated parasitics, first by flavour swaps, which keep every wire, and only if they fall
+# short by sizing and buffering. Changed cells are legalised and their nets routed again globally, and
+# flow/eco_route.tcl routes them in detail.
 source flow/settings.tcl
 source flow/late_settings.tcl
+source flow/route_settings.tcl
 source flow/eco_settings.tcl
 
 read_db $frozen_db
+read_rvt_layouts
 
 # All three corners are loaded, so that hold is repaired at each, as sign-off times it.
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_routed_libraries {SS TT FF}
 set_updated_wire_parasitics
 set ::clock_tree_built 1
 read_flow_constraints
@@ -67,12 +64,33 @@ global_route -start_incremental
 # Banned cells
 source flow/eco_replace.tcl
 
-# Repair
-# Buffer removal is left out, because merging two nets needs global routes of both, and the router holds none
-# for the frozen nets.
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin
+# Repair by flavour swaps: SLVT twins for setup at SS (logic cells only, no SLVT XOR or XNOR), then RVT twins
+# for hold at each corner, as in the frozen flow's last stage
+set_dont_use [get_lib_cells -quiet [concat $eco_dont_use $route_swap_dont_use]]
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+  -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+set setup_floor [expr {min($eco_setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
+foreach corner {FF TT SS} {
+  set hold_swapped [hold_swaps $corner $route_hold_swap_margin $setup_floor $hold_swap_setup_reserve]
+  utl::info FLW 83 "[llength $hold_swapped] cells swapped to RVT for hold at $corner"
+}
+report_eco_timing eco_swapped {SS TT FF}
+
+# Sizing and buffering, only where swaps left a miss. Buffer removal is left out, because merging two nets needs
+# global routes of both, and the router holds none for the frozen nets.
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+set setup_left [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 84 [format "after the swaps: setup %.1f ps, hold %.1f ps, %d electrical misses" \
+  $setup_left $hold_left $misses]
+if {$misses > 0 || $setup_left < 0 || $hold_left < 0} {
+  unset_dont_use [get_lib_cells -quiet $route_swap_dont_use]
+  set_dont_use [get_lib_cells -quiet *_ASAP7_75t_R]
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 report_eco_timing eco_repaired {SS TT FF}
 
 # Legalisation of the changed cells only
@@ -110,7 +128,7 @@ foreach inst [$block getInsts] {
     if {$frozen_master ne $master} {
       incr changed
     }
-    if {[string map {_SL _L} $frozen_master] eq [string map {_SL _L} $master]
+    if {[string map {_75t_SL _75t_L _75t_R _75t_L} $frozen_master] eq [string map {_75t_SL _75t_L _75t_R _75t_L} $master]
         && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
       continue
     }
@@ -138,10 +156,25 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 77 "$added cells added, $removed removed, $changed changed in master; [dict size $touched] nets to route again"
 
-global_route -end_incremental -congestion_report_file $eco_report_dir/eco_congestion.rpt
-
-set changes [frozen_layout_changes $block $frozen_db]
-if {[llength $changes] > 0} {
-  utl::error FLW 78 "the ECO changed what is frozen: [join [lrange $changes 0 9] {; }]"
+# Flavour swaps alone are written as a script, which flow/eco_swap.tcl applies to the frozen database. The global
+# router's incremental update would take the wires off every net of a swapped cell in this session.
+set swap_file $eco_dir/eco_swaps.tcl
+file delete -force $swap_file $eco_dir/eco_placed.odb
+if {$added == 0 && $removed == 0 && [dict size $touched] == 0} {
+  set swaps [open $swap_file w]
+  dict for {name cell} $frozen_cells {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[lindex $cell 0] ne $master} {
+      puts $swaps [list swap_flavour $name $master]
+    }
+  }
+  close $swaps
+  utl::info FLW 85 "flavour swaps only, written to $swap_file"
+} else {
+  global_route -end_incremental -congestion_report_file $eco_report_dir/eco_congestion.rpt
+  set changes [frozen_layout_changes $block $frozen_db]
+  if {[llength $changes] > 0} {
+    utl::error FLW 78 "the ECO changed what is frozen: [join [lrange $changes 0 9] {; }]"
+  }
+  write_db $eco_dir/eco_placed.odb
 }
-write_db $eco_dir/eco_placed.odb

@@ -3,6 +3,7 @@
 # drops the router's patches; flow/eco.tcl reads the frozen database afresh with this SPEF.
 source flow/settings.tcl
 source flow/late_settings.tcl
+source flow/route_settings.tcl
 source flow/eco_settings.tcl
 
 read_db $frozen_db
@@ -14,13 +15,7 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $eco_dir/frozen.spef
 
 # Timing by corner, as in the final stage
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_routed_libraries {SS TT FF}
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]

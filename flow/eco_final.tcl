@@ -1,6 +1,7 @@
 # Parasitics and timing of the ECO'd database, extracted with the updated rules
 source flow/settings.tcl
 source flow/late_settings.tcl
+source flow/route_settings.tcl
 source flow/eco_settings.tcl
 
 read_db $eco_dir/6_final.odb
@@ -11,13 +12,7 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $eco_dir/6_final.spef
 
 # Reports by corner, as in the final stage
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_routed_libraries {SS TT FF}
 foreach corner {SS TT FF} {
   read_spef -corner $corner $eco_dir/6_final.spef
 }

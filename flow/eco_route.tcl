@@ -1,6 +1,7 @@
 # Detailed routing of the nets that flow/eco.tcl changed, then fill and the ECO'd database
 source flow/settings.tcl
 source flow/late_settings.tcl
+source flow/route_settings.tcl
 source flow/eco_settings.tcl
 
 read_db $eco_dir/eco_placed.odb
@@ -10,21 +11,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # router takes its wires as they are. With all guides kept, the router took every net through track assignment
 # again and held 35 GB an hour into its first pass.
 set held 0
+set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     $net clearGuides
     incr held
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
 }
-utl::info FLW 90 "$held routed nets kept as they are"
-detailed_route -output_drc $eco_report_dir/eco_route_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+utl::info FLW 90 "$held routed nets kept as they are, $unrouted nets to route"
+# An ECO of flavour swaps alone leaves no net to route, and the router is then not started.
+if {$unrouted > 0} {
+  detailed_route -output_drc $eco_report_dir/eco_route_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+}
 
 # Fill by flavour, as in the final stage
-set fill_by_flavour {}
-foreach cell $fill_cells {
-  lappend fill_by_flavour $cell [string map {_75t_L _75t_SL} $cell]
-}
-filler_placement $fill_by_flavour
+filler_placement [fill_by_flavour]
 global_connect
 check_placement -verbose
 

@@ -1,15 +1,12 @@
 # Final database of lopburi_bank: fill, netlist, extraction and reports at SS, TT and FF
 source flow/settings.tcl
 source flow/late_settings.tcl
+source flow/route_settings.tcl
 
 read_db $build_dir/8_1_repair.odb
 
-# Fill by flavour: a gap beside SLVT cells takes SLVT fill.
-set fill_by_flavour {}
-foreach cell $fill_cells {
-  lappend fill_by_flavour $cell [string map {_75t_L _75t_SL} $cell]
-}
-filler_placement $fill_by_flavour
+# Fill by flavour
+filler_placement [fill_by_flavour]
 global_connect
 check_placement -verbose
 
@@ -26,13 +23,7 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
 
 # Reports by corner
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_routed_libraries {SS TT FF}
 foreach corner {SS TT FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }

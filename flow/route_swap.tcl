@@ -1,7 +1,10 @@
 # Flavour swaps found by flow/route_repair.tcl, applied to the routed database with its patches intact
 source flow/settings.tcl
+source flow/late_settings.tcl
+source flow/route_settings.tcl
 
 read_db $build_dir/8_route.odb
+read_rvt_layouts
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -1,9 +1,11 @@
 # Hand-off views of lopburi_bank: abstract LEF, and a Liberty timing model for one corner a session
 source flow/settings.tcl
+source flow/late_settings.tcl
+source flow/route_settings.tcl
 
 set corner $::env(CORNER)
 read_db $build_dir/6_final.odb
-read_timing_libraries $corner
+read_routed_libraries $corner
 read_spef $build_dir/6_final.spef
 # The model takes the clocks and the functional mode only. The functional constraints' driving cell would be
 # counted into every arc, and their port budgets belong to the chip's level.
