@@ -66,7 +66,7 @@ source flow/eco_replace.tcl
 
 # Repair by flavour swaps: SLVT twins for setup at SS (logic cells only, no SLVT XOR or XNOR), then RVT twins
 # for hold at each corner, as in the frozen flow's last stage
-set_dont_use [get_lib_cells -quiet [concat $eco_dont_use $route_swap_dont_use]]
+hold_register_flavours 1
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 set setup_floor [expr {min($eco_setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
@@ -85,12 +85,12 @@ set hold_left [sta::time_sta_ui [sta::worst_slack_cmd min]]
 utl::info FLW 84 [format "after the swaps: setup %.1f ps, hold %.1f ps, %d electrical misses" \
   $setup_left $hold_left $misses]
 if {$misses > 0 || $setup_left < 0 || $hold_left < 0} {
-  unset_dont_use [get_lib_cells -quiet $route_swap_dont_use]
   set_dont_use [get_lib_cells -quiet *_ASAP7_75t_R]
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+hold_register_flavours 0
 report_eco_timing eco_repaired {SS TT FF}
 
 # Legalisation of the changed cells only

@@ -23,7 +23,7 @@ set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_cloc
 set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
-set_dont_use [concat $repair_dont_use $route_swap_dont_use]
+set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -57,6 +57,7 @@ foreach inst [$block getInsts] {
 # The resizer reports each swap to the global router, which crashes (SIGSEGV in addDirtyNet) unless it has been
 # started. The swapped nets' guides are not routed again: their wires stay as they are.
 global_route -start_incremental
+hold_register_flavours 1
 repair_timing -setup -setup_margin $route_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 timing_summary $report_dir/route_repair_setup_swaps.rpt

@@ -10,10 +10,18 @@ set rvt_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 # Setup margin at SS (ps) that the swap repair after routing aims for, and hold margin at FF (ps) for the RVT swaps
 set route_setup_margin 35
 set route_hold_swap_margin 3
-# Flops, clock gates and latches stay LVT, as the specification's flavour rule says: swaps take logic cells only.
-set route_swap_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 # A cell on a hold path is swapped to RVT only if its pins keep this much setup slack at SS (ps)
 set hold_swap_setup_reserve 60
+
+# Flops, clock gates and latches stay LVT, as the specification's flavour rule says. The resizer's flavour swap
+# ignores the dont-use list, so they are marked dont-touch while it runs.
+proc hold_register_flavours {hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch $hold
+    }
+  }
+}
 
 # Fill takes the flavour of the cells beside a gap, so every flavour in use needs its fill.
 proc fill_by_flavour {} {

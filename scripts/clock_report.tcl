@@ -2,6 +2,7 @@
 # clock cells and clock power
 source flow/settings.tcl
 source flow/late_settings.tcl
+source flow/route_settings.tcl
 
 proc fail {text} {
   puts "FAIL $text"
@@ -9,13 +10,7 @@ proc fail {text} {
 }
 
 read_db $::env(ODB)
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_routed_libraries {SS TT FF}
 set_wire_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 set ::clock_tree_built 1

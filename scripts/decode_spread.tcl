@@ -1,5 +1,7 @@
 # Decode unit placement, wires, mark loop slack and power for the database in ODB
 source flow/settings.tcl
+source flow/late_settings.tcl
+source flow/route_settings.tcl
 
 proc fail {text} {
   puts "FAIL $text"
@@ -21,13 +23,7 @@ proc say {text} {
 # TT is read beside the two sign-off corners for the power figure. SS and FF are the same libraries that
 # read_corner_libraries reads, so the SS slacks match a session of the flow.
 read_db $::env(ODB)
-source $platform_dir/liberty_suppressions.tcl
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [concat [cell_libs $corner {LVT SLVT}] $macro_libs] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_routed_libraries {SS TT FF}
 set_wire_parasitics
 set ::clock_tree_built 1
 read_flow_constraints
