@@ -13,48 +13,61 @@ Views
 =====
 
 The views are built from the final database of the flow and are never committed.
-``make views`` builds them for the frozen bank under ``build/lopburi_bank/``, and
-``make eco-views`` builds the same set for the bank after the late kit update's ECO
-under ``build/lopburi_bank/eco/``. Each Liberty model is written in an OpenROAD session
-of its own.
+``make views`` builds them for the frozen bank in ``build/lopburi_bank/views/``, and
+``make eco-views`` builds the same set for the bank after the late kit update's ECO in
+``build/lopburi_bank/eco/views/``. Each Liberty model is written in an OpenROAD session
+of its own, because with several corners loaded the fast model would get the slow
+corner's clock-to-output delays.
 
-=====================  ===================================  =======================================
-view                   file                                 use
-=====================  ===================================  =======================================
-layout                 ``6_final.gds`` (``make gds``)       chip assembly
-abstract               ``views/lopburi_bank.lef``           placement and routing
-timing model           ``views/lopburi_bank_SS.lib``,       chip timing in the functional mode,
-                       ``_TT.lib`` and ``_FF.lib``          clocks propagated through the bank
-gate netlist           ``6_final.v``, and ``6_final_pg.v``  chip LVS, gate-level simulation, scan
-                       with the supply connections
-parasitics             ``6_final.spef``                     timing of the bank's own paths
-placement and routing  ``6_final.def``                      tools at the chip level that read DEF
-constraints            the functional and the shift mode    the bank's own timing and its budgets
-                       SDC in ``constraints/``
-=====================  ===================================  =======================================
+=====================  ========================================  ====================================
+view                   file in ``views/``                        use
+=====================  ========================================  ====================================
+layout                 ``lopburi_bank.gds``                      chip assembly
+abstract               ``lopburi_bank.lef``                      placement and routing
+timing model           ``lopburi_bank_SS.lib``, ``_TT.lib`` and  chip timing in the functional mode,
+                       ``_FF.lib``                               clocks propagated through the bank
+gate netlist           ``lopburi_bank.v``, and                   chip LVS, gate-level simulation,
+                       ``lopburi_bank_pg.v`` with the supplies   scan
+parasitics             ``lopburi_bank.spef``                     timing of the bank's own paths
+placement and routing  ``lopburi_bank.def``                      tools that read DEF
+constraints            ``lopburi_bank.func.sdc`` and             the bank's own timing and its
+                       ``lopburi_bank.shift.sdc``                budgets in each mode
+=====================  ========================================  ====================================
 
-The kit's extraction rules hold one process corner, so a single SPEF serves SS, TT and
-FF. The Liberty models carry the clocks and the functional mode only, without the SDC's
+The GDS, netlists, DEF and SPEF in ``views/`` are links to the final stage's files, and
+the SDC files are copies of the committed ones. The kit's extraction rules hold one
+process corner (the ECO's updated rules as well), so a single SPEF serves SS, TT and FF.
+The Liberty models carry the clocks and the functional mode only, without the SDC's
 driving cell and port budgets, so shift timing at the chip level needs the netlist, the
-SPEF and the shift SDC. The two SDC files are committed sources. They call
-``at_mean_arrival`` from the sign-off tool's SDC helpers, so they are read where that
-tool is installed. R5's abstract obstructs M1 to M9 over the whole bank but for an empty
-strip of 0.93 µm at the east edge, so no chip signal crosses the bank.
+SPEF and the shift SDC. The SDC files call ``at_mean_arrival`` from the sign-off tool's
+SDC helpers, so they are read where that tool is installed. The abstract obstructs M1
+to M9 over the whole bank, so no chip signal crosses it.
 
 The SRAM macros have typical-only abstract models of timing and power in the kit. Every
 corner's Liberty model therefore contains the macros' typical delays, and every timing
 or power figure that involves a macro is an estimate. The macro cells in the GDS are
 empty, because the kit has no layout for them.
 
-What was checked on the views of run R5 is listed below, and nothing else was.
+``scripts/check_views.py`` runs at the end of both view targets. It compares the ports
+of the netlist, the DEF, the LEF and each Liberty model (names and directions), the
+LEF's size and pin shapes against the DEF (layer and centre of every shape, supplies
+included), and checks that the three models are three corners: every clock-to-output
+table must order FF below TT below SS at every load, with the median at FF at least 10%
+below SS. What was checked on the views of runs R7 and E1 is listed below, and nothing
+else was.
 
 =============  ===================================================================
 view           evidence
 =============  ===================================================================
-Liberty        The three models differ by corner. ``clk`` to ``rsp_data[0]``
-               rising (first table entry) is 785, 594 and 484 ps at SS, TT and FF.
-abstract LEF   none
-GDS            sign-off's DRC and LVS ran on it and fail (564 shapes, 108 shorts)
+Liberty        ``scripts/check_views.py`` passes on both banks: 1,259 ports,
+               1,246 clock-to-output tables ordered by corner. Median
+               clock-to-output 600.2, 460.3 and 380.1 ps at SS, TT and FF (R7).
+               ``VDD`` and ``VSS`` appear as plain input pins in every model,
+               which the check reports and leaves out. The values were not
+               compared with a flat timing run.
+abstract LEF   the same check: pins, layers and centres equal the DEF's, size
+               523.80 x 104.76 µm. Obstructions and antenna data were not checked
+GDS            sign-off's DRC and LVS ran on it and pass
 netlist        sign-off's equivalence, structure and gate-level bench pass, and
                ``make scan-shift`` passes 27 of 27 checks (24 chains, scan enable,
                chain report, macros idle)

@@ -40,6 +40,11 @@ R6    2026-12-21  1ee0bed          2      GDS and whole  +5.9      0        -0.7
                   (RTL), 686135e          sign-off run
                   (flow)                  (slack by
                                           sign-off)
+R7    2026-12-21  1ee0bed          2      R6's routing,  +35.1     0        +1.9    0         0        11,914      78,563    52.1
+                  (RTL), 335b6e5          new last
+                  (flow)                  stage, whole
+                                          sign-off run
+                                          (SIGNOFF PASS)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -64,6 +69,9 @@ Records:
   placement, the clock tree of equal branches, hold with a margin before routing, routing
   to convergence and the third whole sign-off run (SIGNOFF FAIL on the record check, one
   hold endpoint open).
+* ``r7_update_margin.rst`` (R7): R6's routed database with flavour swaps for the late
+  update's setup margin (35 ps at SS) and RVT swaps for hold, and the first whole
+  sign-off run that passes.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL
