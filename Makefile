@@ -8,6 +8,8 @@ ROUTE_THREADS := 8
 OPENROAD_LATE := openroad -threads $(ROUTE_THREADS) -no_init -exit
 DETAIL_ROUTE_THREADS := 8
 SIGNOFF_JOBS ?= 8
+# Extra flags for both whole sign-off runs of make signoff, such as --release
+SIGNOFF_FLAGS ?=
 PYTHON_EXE ?= python3
 BUILD_DIR ?= build/$(DESIGN)
 export BUILD_DIR
@@ -179,7 +181,7 @@ signoff: $(B)/6_final.gds views
 	bash scripts/four_state_sim.sh
 	STAGE=start ODB=$(B)/2_floorplan.odb $(OPENROAD) -log $(B)/logs/check_start.log scripts/check_targets.tcl
 	STAGE=final ODB=$(B)/6_final.odb $(OPENROAD) -log $(B)/logs/check_final.log scripts/check_targets.tcl
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
 
 # CI: the flow through global placement, its checks in both modes, and the floorplan and scan targets

@@ -71,4 +71,4 @@ eco-signoff: eco eco-views
 	ODB=$(B)/eco/6_final.odb $(OPENROAD) -log $(B)/logs/eco_frozen.log scripts/check_eco_frozen.tcl
 	STAGE=final ODB=$(B)/eco/6_final.odb $(OPENROAD) -log $(B)/logs/eco_check_final.log scripts/check_targets.tcl
 	$(MAKE) scan-shift NETLIST=$(B)/eco/6_final.v
-	signoff run signoff/$(DESIGN)-eco.toml -D build_dir=$(B) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN)-eco.toml -D build_dir=$(B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
