@@ -12,7 +12,7 @@ Items 11 to 16 were worked through later, against the RTL as built, and were fou
 already handled by it. The specification now states each rule and its reason, and the
 tests named for them are the review bench's cases. Items 17 to 21 concern the clock tree
 and the power grid, and were worked through after run R5. Their fixes are in the
-specification, and run R6 covers all but the last.
+specification, run R6 covers items 17 to 20 and run E1 item 21.
 
 Bench runs are named by their ``+test=`` argument, and every one passes at LANES = 2.
 The Murphi models and the update buffer's bound are checked by ``make model``, and every
@@ -305,8 +305,9 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - medium
      - At least 2 mV of the 21 mV budget is kept in reserve.
      - sign-off's ir check on the design after the ECO
-     - pending. R6 keeps 6.7 mV below the limit on VDD, more than the 2 mV reserve;
-       the ECO has not been run on R6
+     - closed by run E1. After the late update the drop is 14.3 mV (2.04%) on VDD and
+       10.4 mV (1.49%) on VSS at 154.7 mW, against 14.3 and 10.2 mV at 154.2 mW before
+       it (run R7), so 6.7 mV of the 21 mV limit is left
 
 The review also recomputed the following and found them within budget: the outline
 against the macro sizes and the pin count of each edge, the tag path, the address

@@ -4,10 +4,11 @@ lopburi_bank integration
 
 lopburi_bank is one data bank of the shared cache, and the chip holds 384 identical
 copies of it. Each copy is a hard block of 523.80 × 104.76 µm with 22 SRAM macros and
-84,156 standard cells (run R5 after routing). The ports are specified in *lopburi_bank
-interface* and the floorplan, clocks and power grid in *lopburi_bank specification*.
-The bank is not signed off yet. Run R5's whole sign-off run ended in
-SIGNOFF FAIL with routing, DRC, LVS, hold, slew and static drop open.
+78,563 standard cells. The ports are specified in *lopburi_bank interface* and the
+floorplan, clocks and power grid in *lopburi_bank specification*. Two banks are handed
+over: the frozen bank of run R7, signed off on the installed kit, and the ECO'd bank of
+run E1, signed off on the late kit update. Both passed a whole sign-off run. The chip
+integrates the ECO'd bank if it is built with the updated kit.
 
 Views
 =====
@@ -80,8 +81,9 @@ Pins
 
 Signal pins are on M5 on the north and south edges and on M4 on the west edge. The east
 edge has no pins. Every signal pin is 0.024 × 0.084 µm, and neighbouring pins stand
-0.096 µm apart. The table is read from run R6's global-route database, and R5's final
-database has every signal pin at the same place.
+0.096 µm apart. The table is read from run R6's global-route database. R7 and E1 have
+every pin at the same place, which ``scripts/check_views.py`` confirms against their
+LEF and DEF.
 
 =============================  =====  =====  =====  =========================================
 group                          pins   edge   layer  position and order
@@ -155,9 +157,9 @@ arrival plus the latency against its other sinks. The bank's latency scales with
 corner differently from the chip's own tree, so such a balance is exact at one corner
 only. The minimum delays at the ports are 0, so hold at the ports assumes the same
 balance. Each corner's Liberty model carries the bank's latency in its arcs, so chip
-timing on those models is what decides. Note that R5's views were built with the
-earlier tree, whose mean latency at SS was 734 ps. The latency to balance against is
-the one in the models being integrated.
+timing on those models is what decides. R7 and E1 keep R6's tree. Their Liberty models
+give a ``clk`` latency of 469.9 ps (R7) and 482.5 ps (E1) at SS, the E1 figure with the
+update's wire capacitance.
 
 Reset and initialisation
 ========================
@@ -200,9 +202,9 @@ synchronisers.
 Chain 0 holds the ``pclk`` flops and is shifted on ``pclk``. Chains 1 to 23 hold the
 ``clk`` flops and run from the west end (chain 1) to the east end (chain 23). The scan
 flops of the library have an inverted output only and are stitched from it, so a chain of
-odd length returns the pattern inverted. The lengths are those of run R5's chain report,
-which R5's shift simulation of the final netlist measured along with the polarities, and
-run R6's chain report has the same.
+odd length returns the pattern inverted. The lengths and polarities below were measured
+by the shift simulation of the final netlists of R7 and E1 (``make scan-shift``, 27 of 27
+checks on each).
 
 =================================================  ========  =====  ============
 chains                                             clock     flops  ``scan_out``
@@ -221,8 +223,7 @@ The bank's supply pins are its M9 straps, which the chip's grid lands on. VDD an
 straps are 1.2 µm wide and form a pair every 4.8 µm over the whole length. In run R6's
 database the 109 VDD straps are centred at x = 4.268 + 4.8 *k* µm and the 109 VSS
 straps 1.6 µm west of them. Below them run horizontal M8 straps of 2.0 µm, a pair every
-5.4 µm, which are not pins. R5's views still have the earlier grid with 0.4 µm M9 straps
-and M8 over the macros only.
+5.4 µm, which are not pins.
 
 The static drop analysis assumes a bump plan, and the bank needs at least that plan
 from the chip. The bumps of each net lie on a 50 µm pitch along the strip, VDD at
@@ -234,52 +235,59 @@ which the last VSS bump lies 36 µm from the east end and the first 37.5 µm fro
 west end, and a larger distance has not been analysed. The limit on the static drop is
 3% of each rail at TT and 0.7 V, which is 21 mV.
 
-==========================================  ===============================================
-figure                                      value
-==========================================  ===============================================
-power on the workload (run R5, sign-off)    158.3 mW (226 mA a rail), of which the macros
-                                            124.5 mW including the specification's 56 mW
-                                            added for the analysis, the logic 33.7 mW
-static drop, R5's grid (run R5, sign-off)   VDD 9.35% (65.4 mV), VSS 9.19% (64.3 mV)
-static drop, new grid on R5's placement     VDD 14.6 mV (2.09%) at the erasure map, VSS
-and R5's power (estimate)                   10.2 mV (1.46%) at column 19's macro
-static drop, new grid on run R6's           VDD 14.2 mV (2.03%) at the erasure map, VSS
-placement with R5's instance powers         10.1 mV (1.44%) at column 19's macro
-(estimate)
-==========================================  ===============================================
+=========================================  ===============================================
+figure                                     value
+=========================================  ===============================================
+power on the workload (R7, sign-off)       154.2 mW (220 mA a rail), of which the macros
+                                           124.5 mW including the specification's 56 mW
+                                           added for the analysis, the logic 29.6 mW
+static drop (R7, sign-off)                 VDD 2.04% (14.3 mV) at the erasure map, VSS
+                                           1.46% (10.2 mV) at the macro clock buffer
+                                           ``clock_macro_9`` (x = 387 µm)
+power and drop of the ECO'd bank (E1)      see the next section
+=========================================  ===============================================
 
-The power and both sign-off drops are run R5's, and the two estimates come from
-``make ir-estimate`` before routing. The sign-off figures of the routed run R6 will
-replace every row of this table once they exist.
+The macros' share comes from the kit's typical-only models and the specification's
+figures, so it is an estimate, and the drop scales with it.
 
 What the late kit update costs
 ==============================
 
 The late kit update bans every logic cell below x1 drive and every SLVT XOR and XNOR,
 and adds 10% to the wire capacitance of M1 to M7. The ECO keeps the outline, pins,
-macros and supply wiring of the frozen bank, which ``scripts/check_eco_frozen.tcl``
-checks in ``make eco-signoff``. The chip therefore keeps the bank's footprint and pins
-and takes new Liberty models, netlist, SPEF and GDS. The figures below will be taken
-from the ECO's run record once it exists.
+macros and supply wiring of the frozen bank, which ``scripts/check_eco_frozen.tcl`` and
+sign-off's frozen check hold. The frozen bank used no banned cell and kept 35 ps of
+setup at SS for the update, so the ECO of run E1 changed no cell and no wire. The chip
+keeps the bank's footprint, pins and GDS and takes the ECO'd bank's Liberty models and
+SPEF, which carry the higher wire capacitance.
 
-==========================  ============  ===========
-figure                      frozen bank   ECO'd bank
-==========================  ============  ===========
-WNS at SS                   ..            ..
-TNS at SS                   ..            ..
-hold at FF                  ..            ..
-hold at TT                  ..            ..
-hold at SS                  ..            ..
-slew misses                 ..            ..
-cells added                 ..            ..
-cells removed               ..            ..
-cells resized               ..            ..
-cell area                   ..            ..
-SLVT share                  ..            ..
-workload power              ..            ..
-static drop, VDD            ..            ..
-static drop, VSS            ..            ..
-wire length                 ..            ..
-nets rerouted               ..            ..
-ECO run time                ..            ..
-==========================  ============  ===========
+The figures are sign-off's, with the kit's extraction rules for the frozen bank and
+the updated rules for the ECO'd bank (runs R7 and E1).
+
+==============================  ===========================  ===========================
+figure                          frozen bank (R7)             ECO'd bank (E1)
+==============================  ===========================  ===========================
+setup at SS, WNS (TNS)          +35.1 ps (0)                 +17.3 ps (0)
+hold at FF                      +1.9 ps                      +2.6 ps
+hold at TT                      +11.2 ps                     +12.2 ps
+hold at SS                      +18.0 ps                     +19.0 ps
+slew and load misses            0                            0
+cells added, removed, resized   not applicable               0, 0, 0
+cells                           78,563                       78,563
+cell area                       11,914 µm²                   11,914 µm²
+SLVT share                      0.20%                        0.20%
+workload power at TT            154.2 mW                     154.7 mW
+static drop, VDD                2.04% (14.3 mV)              2.04% (14.3 mV)
+static drop, VSS                1.46% (10.2 mV)              1.49% (10.4 mV)
+wire length                     691,650 µm                   691,650 µm
+nets rerouted                   not applicable               0
+ECO run time                    not applicable               30 minutes to GDS and views
+==============================  ===========================  ===========================
+
+The update took 17.8 ps at SS, all of it on the decode paths: DEC's
+``dec_q_candidate`` and PRE's ``pre_q_n1_inverse`` registers lost 17 to 18 ps, the mark
+loop from DEC's decision back into DEC 16 ps, and the tag compare into LKP
+11 ps. Nothing was swapped or resized for it. Hold got about 1 ps better at every
+corner. The Liberty models of the ECO'd bank are slower by 2 to 3%: the median
+clock-to-output at SS is 612.9 ps against 600.2, and the ``clk`` latency 482.5 ps
+against 469.9.

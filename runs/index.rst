@@ -3,7 +3,7 @@ Runs
 ====
 
 Every run that decided something has a record beside this table. Setup slacks are at
-the SS corner and hold slacks at FF, with 5% OCV on cells and nets, 10% on the macros,
+the SS corner and hold slacks at FF (E1's with the late update's extraction rules), with 5% OCV on cells and nets, 10% on the macros,
 30 ps setup and 8 ps hold uncertainty, scan flops and clock gates in. Up to placement
 the clocks are ideal, after it they are propagated through the built tree. Cell counts
 include buffers, taps and clock gates, not the 22 macros or fill.
@@ -45,6 +45,10 @@ R7    2026-12-21  1ee0bed          2      R6's routing,  +35.1     0        +1.9
                   (flow)                  stage, whole
                                           sign-off run
                                           (SIGNOFF PASS)
+E1    2026-12-21  R7's database,   2      late update's  +17.3     0        +2.6    0         0        11,914      78,563    52.1
+                  335b6e5 (flow)          ECO, whole
+                                          sign-off run
+                                          (SIGNOFF PASS)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -72,6 +76,9 @@ Records:
 * ``r7_update_margin.rst`` (R7): R6's routed database with flavour swaps for the late
   update's setup margin (35 ps at SS) and RVT swaps for hold, and the first whole
   sign-off run that passes.
+* ``e1_late_update_eco.rst`` (E1): the late kit update applied to R7's database, its
+  cost, the ECO (no change needed) and the whole sign-off run of the ECO'd bank with the
+  updated extraction rules (SIGNOFF PASS).
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -9,18 +9,18 @@ the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED p
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 The design is built with two decode lanes (LANES = 2).
 
-![Routed layout, M3 to M7 (run R6)](runs/r6_routed.png)
+![Routed layout of the ECO'd bank, M3 to M7 (run E1)](runs/r6_routed.png)
 
-Run R6 after detailed routing (RTL 1ee0bed, flow 686135e): signal wires on M3 (green), M4
+The ECO'd bank of run E1 (RTL 1ee0bed, flow 335b6e5): signal wires on M3 (green), M4
 (orange), M5 (red), M6 (purple) and M7 (teal), macro outlines in black. The evenly spaced
 red columns are the M5 supply straps, which take the rails up to the M8 and M9 mesh (not
-drawn).
+drawn). The ECO changed no wire, so the wires are those routed in run R6, and
+`scripts/gds_picture.py` draws E1's GDS byte for byte as the picture it drew from R6's.
 
-**The bank is not signed off.** The latest whole sign-off run, on run R6 with
-`--record`, ended in SIGNOFF OPEN with 27 checks passed (runs/r6_mesh_and_tree.rst). One
-hold endpoint stays open: a scan input misses hold at FF by 0.66 ps (`signoff/pending`).
-Routing, DRC, LVS, static drop, slew and setup now pass. The late-update ECO is written but has
-not been run to sign-off.
+**Release 1.0 is not declared yet.** The frozen bank (run R7) and the ECO'd bank after the late kit
+update (run E1) each pass a whole sign-off run: SIGNOFF PASS on `signoff/lopburi_bank.toml`
+and on `signoff/lopburi_bank-eco.toml`, with `signoff/pending` and `tb/pending` empty
+(runs/r7_update_margin.rst and runs/e1_late_update_eco.rst).
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -29,30 +29,34 @@ failing test, cited in its commit message.
 
 ## Targets and results
 
-| target | limit | result | run |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +5.9 ps by sign-off after routing, after 2 LVT to SLVT swaps on the routed database | R6 |
-| hold at FF, TT and SS | slack >= 0 | FF -0.66 ps at one endpoint (`scan_in[5]` to a scan input of column 4), TT +6.2 ps, SS +18.0 ps, by sign-off | R6 |
-| APB clock, asynchronous | 5 ns, crossings bounded | crossings pass (sign-off) | R6 |
-| scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27 checks, 24 chains); shift-mode timing passes | R6 |
-| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass; the ports' slack is in the slack figures above | R6 |
-| SLVT share | at most 32% of cells | 0.10% (81 of 78,563 cells), own check | R6 |
-| hit latency | at most 12 cycles | 12 cycles on every bench run | bench, 1ee0bed |
-| read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | bench, 1ee0bed |
-| starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 52.1% routed | R6 |
-| static IR drop | 3% per rail | VDD 2.04% (14.3 mV, at the erasure map), VSS 1.46% (10.2 mV), at 154.2 mW on the workload | R6 |
-| routing, DRC, LVS | clean | router converged to 0 violations in five passes; sign-off's routing, drc and lvs pass | R6 |
-| size | about 50,000 cells, 22 macros | 67,783 synthesised (sign-off's size check passes), 69,252 placed, 78,563 after routing with the clock tree and 7,678 hold buffers | R6 |
-| clock tree latency | about 400 ps at SS (plan) | 492 ps mean (456 to 511) at SS, regions' means within 18 ps, own script | R6 |
-| scan chains | about 600 flops each | 591 or 592 on each of 23 clk chains, 85 on the pclk chain | R6 |
-| coverage | 90% of lines and branches | pass (main bench alone 99.6% and 99.4%) | R6 sign-off run |
-| mutants | 26 of 30 and 14 of 20 | both items pass | R6 sign-off run |
-| equivalence, structure, gate-level bench | pass | pass on the final netlist | R6 |
+Slack and electrical figures are sign-off's. The ECO'd bank is timed with the late
+update's extraction rules (M1 to M7 capacitance x1.1).
 
-R6's whole sign-off run passed lock, design, bench, size, structure, placement,
-crossings, grid, coverage, equiv, parasitics, electrical, corners, lvs, power, macros,
-ir, gatesim, routing, rtl, exceptions, clocks, constrained, sdc, mutants, drc and goals.
-R5's run, on the plan's first grid, is in runs/r5_plan_grid_routed.rst.
+| target | limit | frozen bank (R7) | ECO'd bank (E1) |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +35.1 ps (PRE, `pre_q_n1_inverse[3]` of lane 0) | +17.3 ps (DEC, `dec_q_candidate[12]` of lane 0, from the erasure map's view register) |
+| hold at FF, TT and SS | slack >= 0 | +1.9, +11.2, +18.0 ps | +2.6, +12.2, +19.0 ps |
+| slew and load | kit limits | 0 pins over at every corner | 0 pins over at every corner |
+| setup margin for the late update | 35 ps on every path (specification, section Threshold voltage and kit update) | 35.1 ps kept; the update took 17.8 ps of it | not applicable |
+| banned cells after the update | none | 0 (none in the flow's cell set) | 0 of 227,655 instances, own check |
+| APB clock, asynchronous | 5 ns, crossings bounded | crossings pass | crossings pass |
+| scan shift | 10 ns | every chain shifts in simulation of the final netlist (27 of 27 checks, 24 chains); shift-mode timing passes | the same on the ECO'd netlist |
+| port budgets | 410 ps in, 365 ps out, 2.5 ns APB | sign-off's sdc, constrained and exceptions checks pass | pass |
+| SLVT share | at most 32% of cells | 0.20% (154 of 78,563 cells), own check | 0.20% |
+| hit latency | at most 12 cycles | 12 cycles on every bench run | same RTL |
+| read rate per lane | at least 17.6 GB/s | 17.6 (35.206 GB/s over 2 lanes) | same RTL |
+| starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 52.1% routed | 52.1% |
+| static IR drop | 3% per rail | VDD 2.04% (14.3 mV, at the erasure map), VSS 1.46% (10.2 mV), at 154.2 mW | VDD 2.04% (14.3 mV), VSS 1.49% (10.4 mV), at 154.7 mW |
+| routing, DRC, LVS | clean | pass | pass |
+| size | about 50,000 cells, 22 macros | 67,783 synthesised, 69,252 placed, 78,563 after routing with the clock tree and 7,678 hold buffers | 78,563, none added |
+| clock tree latency | about 400 ps at SS (plan) | 492 ps mean (456 to 511) at SS, regions' means within 18 ps, own script (R6's tree) | same tree |
+| coverage | 90% of lines and branches | pass | pass |
+| mutants | 26 of 30 and 14 of 20 | both items pass | pass |
+| equivalence, structure, gate-level bench | pass | pass on the final netlist | pass |
+
+The late update's full cost is tabled in `doc/integration.rst`, section What the late kit
+update costs. The ECO found nothing to change: R7 kept 35 ps of setup for the update,
+which took 17.8 ps of it, and no banned cell was in use.
 
 ## Using it
 
@@ -60,14 +64,18 @@ R5's run, on the plan's first grid, is in runs/r5_plan_grid_routed.rst.
 |---|---|
 | `make ci` | the test command: model tests, four-state simulation, bench, coverage and mutants by sign-off, the flow through global placement with its floorplan and scan checks, and the early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
-| `make views` | hand-off views: abstract LEF and a Liberty model for SS, TT and FF (netlist, DEF and SPEF come with the final stage) |
-| `make signoff` | the flow to GDS and the views, then the project's own checks and the whole `signoff run` |
+| `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, DEF, SPEF and the SDC of each mode, then `scripts/check_views.py` |
+| `make kit-update` | the late kit update, written to `build/lopburi_bank/kit_update/` from the installed kit |
+| `make eco` | the update's ECO on the frozen routed database, to `build/lopburi_bank/eco/` |
+| `make eco-views` | the same views of the ECO'd bank, in `build/lopburi_bank/eco/views/` |
+| `make eco-signoff` | the ECO, its views, its own checks and the whole `signoff run` of `signoff/lopburi_bank-eco.toml` |
+| `make signoff` | the flow to GDS and the views, the project's own checks and the whole `signoff run`, then `make eco-signoff` |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make model` | the Murphi model checks (Debian package rumur; outside CI) |
 
 A stage is rebuilt when the content of its inputs changes. `make ci` took 23 to 27
-minutes from a clean clone while the flow and the bench checks ran one after the other,
-over the 20 minutes aimed at. They now run side by side; the new time is not measured yet.
+minutes while the flow and the bench checks ran one after the other. With the two side
+by side, CI's last run passed in 1,029 s (17.2 minutes), inside the 20 minutes aimed at.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
@@ -85,7 +93,11 @@ on a bad input:
 | `scripts/check_floorplan.tcl` (frozen outline, utilisation, keep-outs, pin sides, orientation, chains, layers) | column 5 flipped to MX: `column 5 is in MX`; a die widened to 706 µm: `FAIL die 0.000 0.000 706.050 141.062 um is not the frozen 0 0 523.80 104.76`, exit 1 |
 | `scripts/check_targets.tcl` (SLVT share at most 32%, start utilisation 48%) | the placed database given as the start: `FAIL start utilisation 50.33% is not 48.0% within 0.5`; two cells in five swapped to SLVT: `FAIL SLVT share 40.00% is over 32.0%`, exit 1 |
 | `scripts/scan_shift_sim` (every chain shifts at its length and parity, scan enable reaches every scan flop and gate, macros idle) | one chain link cut: `trace reaches an unconnected pin after 416 flops`; two flops swapped: `order departs from the report at flop 100`; an `SE` pin tied low and a macro enable on `scan_en`: three failures, exit 1 |
-| `flow/route_repair.tcl` (the repair on the routed database changes only flavour twins) | a resizing repair in place of the swaps: `repair changed ... from INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_L, which is not its flavour twin`, stage stopped |
+| `flow/route_repair.tcl` (the repair on the routed database changes only flavour twins, and no clock tree cell) | a resizing repair in place of the swaps: `repair changed ... from INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_L, which is not its flavour twin`; a clock sub-tap swapped to RVT: `[ERROR FLW-0049] repair changed clock_subtap_124, a clock tree cell, from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R`, stage stopped |
+| `scripts/check_views.py` (hand-off views: ports and directions in netlist, DEF, LEF and Liberty, pin geometry, corners ordered FF < TT < SS) | the FF model replaced by the SS one: `FAIL lopburi_bank_FF.lib holds library lopburi_bank_SS` and 13 more lines; a LEF pin removed: `FAIL port rsp_data[3] of the netlist is not in the LEF`, exit 1 |
+| `scripts/kit_update.py --check-only` (updated rules and layer RC are the kit's with M1 to M7 capacitance x1.1) | M4 left unscaled in the rules, M5 left unscaled in the layer RC: both fail |
+| `scripts/check_banned_cells.tcl` (no instance of a banned cell) | `BUFx2_ASAP7_75t_R` added to the list: `FAIL build/lopburi_bank/eco/6_final.odb holds 3 instances of banned cells`, exit 1 |
+| `scripts/check_eco_frozen.tcl` (outline, pins, macros, fixed cells and supply wiring as frozen) | the erasure map moved 1 µm: `changed: fixed cell u_erasure_map.u_sram.u_macro is fakeram7_256x32 {87880 31392} R0 FIRM, frozen ... {86880 31392}`, exit 1 |
 | `scripts/four_state_sim.sh` | `--broken-model tag` or `map` (read data unknown): `four_state_sim: FAIL` |
 | `model/run_tests.py` | 45 deliberately broken copies of the model, each failing at least one test |
 | `model/buffer_bound.py` (the update buffer holds at most two entries at LANES = 2) | DRD allowed in both parities: `FAILED, 6 entries reached` |
@@ -113,22 +125,18 @@ on a bad input:
 
 ## Open items
 
-These stand in `signoff/pending` with their figures, or are not done yet:
+Nothing stands in `signoff/pending` or `tb/pending`. These are open or are weaknesses
+that the sign-off runs do not show:
 
-- One hold endpoint misses at FF by 0.66 ps on R6 (`scan_in[5]` into a scan input of
-  column 4, whose fill gate's branch comes 55 ps after the tree's mean, against which the
-  port is timed). Any cell added after routing costs the router a full pass, so the
-  remedy is a larger hold margin at that kind of pin before routing.
-- The late kit update and its ECO (`make kit-update`, `make eco`, `make eco-signoff`) are
-  written. The update's files are built and checked, and R6's frozen database holds no
-  banned cell. The ECO's repair step ran on R5's database, but its route of the touched
-  nets was stopped for memory, so no ECO'd database exists yet and
-  `signoff/lopburi_bank-eco.toml` has only been validated.
-- First closure keeps none of the setup margin that the specification asks for the late
-  update: R6's routed database, extracted with the update's rules, misses setup at SS by
-  14.4 ps (TNS -79.5 ps) on the lanes' DEC registers and the tag compare, before any ECO.
 - The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
-  registers within a region spread over 25 to 49 ps.
+  registers within a region spread over 25 to 49 ps (R6's tree, unchanged in R7 and E1).
+- Hold at FF keeps only +1.9 ps at one scan input (`dq_symbol[23]` to `dq_symbol[31]` of
+  column 15), fed straight by the previous flop of its chain. Flat timing at the chip
+  level can read hold inside a block a few picoseconds worse than the block alone, and
+  this margin does not cover that.
+- The ECO had nothing to change in E1, so its replacement of banned cells and its sizing
+  and buffering branch, which needs the router, have not run on a database that signs
+  off. Its flavour swaps ran on R6's database (runs/e1_late_update_eco.rst).
 - Review finding 8 stays open: the decode lanes spread west of the decode block. A fenced
   trial made the mark loop about 20 ps worse, so the placement is kept.
 - LANES = 4 is not run by sign-off, and its update buffer can drop a mark (specification,
@@ -136,6 +144,11 @@ These stand in `signoff/pending` with their figures, or are not done yet:
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
 - The supply entry points are an assumed bump plan (doc/integration.rst, section Supply).
+- The Liberty models give `VDD` and `VSS` as plain input pins, and their values were not
+  compared with a flat timing run.
 - The layer RC that makes global route's estimate match extraction was found on R5
   (`scripts/rc_correlation.tcl`) but is not in the flow; R6's gap was small enough for the
-  10 ps hold margin at all but one endpoint.
+  10 ps hold margin at all but one endpoint, which the RVT swaps then mended.
+- `make signoff` was run on the build folder of R6's stages, which the content hashes
+  left in place, not on a new clone from synthesis; a full run from synthesis to GDS takes
+  about three and a half hours on this machine.
