@@ -136,14 +136,20 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
        is a decode block without macros, sized from the lane area at about 65% density.
      - first floorplan and placement run in ``runs/``, with the decode block's area and
        density in the run record
-     - open, kept as placed. In run R6 the block holds 39% of the decode unit's 2,135
+     - closed as placed. In run R6 the block holds 39% of the decode unit's 2,135
        µm² (30% local density) and the lanes spread west, pulled by the map's view
        register and update buffer, which the buffer's write into the map (+16.2 ps)
        ties to the west end. The mark loop keeps +8.4 ps at SS after global routing and
        -10.8 ps with the late update's +10% wire capacitance. A placement trial with the
        lanes fenced at 65% in the block's middle made the loop about 20 ps worse
        (-5.6 ps at placement), so no region is used (``scripts/decode_spread.tcl``, run
-       record R6). The loop's margin for the update is left to the ECO
+       record R6). Routed and extracted, the loop keeps +45.3 ps at SS in run R7 and
+       +29.3 ps with the update's wire capacitance (run E1), and sign-off's worst path
+       after the update, from the map's view register into DEC, has +17.3 ps. The
+       decode unit's nets are 80.0 mm inside it and 75.7 mm to other units on R7's
+       routes. So the spread placement meets the loop with and without the update; a
+       routed run with the lanes held in the block was not made, so what the spread
+       costs in wire and power against it is not known
    * - 9
      - With a firmware mark on a healthy macro, a clean read (S = 0) also passed the
        erasure-only test and was reported as erasure-corrected.

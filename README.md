@@ -137,8 +137,10 @@ that the sign-off runs do not show:
 - The ECO had nothing to change in E1, so its replacement of banned cells and its sizing
   and buffering branch, which needs the router, have not run on a database that signs
   off. Its flavour swaps ran on R6's database (runs/e1_late_update_eco.rst).
-- Review finding 8 stays open: the decode lanes spread west of the decode block. A fenced
-  trial made the mark loop about 20 ps worse, so the placement is kept.
+- Review finding 8 is closed as placed, not by moving the lanes: they spread west of the
+  decode block, and the routed mark loop keeps +45.3 ps at SS (R7) and +29.3 ps after the
+  update (E1, flow's extraction). No routed run with the lanes held in the block was
+  made, so the wire and power that the spread costs are not known.
 - LANES = 4 is not run by sign-off, and its update buffer can drop a mark (specification,
   section Writes and drops). At LANES = 2 the buffer never holds more than two entries (a
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
@@ -150,5 +152,5 @@ that the sign-off runs do not show:
   (`scripts/rc_correlation.tcl`) but is not in the flow; R6's gap was small enough for the
   10 ps hold margin at all but one endpoint, which the RVT swaps then mended.
 - `make signoff` was run on the build folder of R6's stages, which the content hashes
-  left in place, not on a new clone from synthesis; a full run from synthesis to GDS takes
-  about three and a half hours on this machine.
+  left in place, not on a new clone from synthesis. R6's stages from the end of synthesis
+  to GDS took 3 hours 35 minutes on this machine.
