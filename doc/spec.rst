@@ -1168,6 +1168,13 @@ repair and routing takes the kit's M1 to M7 capacitance x1.1 with resistance unc
 The script checks its outputs against the kit and fails if any term is not exactly x1.1
 or anything else differs (seen on M4 left unscaled and on M5 unscaled in the layer RC).
 
+The ECO works in a fixed order. It replaces the banned instances, then repairs timing
+under the updated extraction by flavour swaps alone, SLVT twins of logic cells for setup
+at SS with a 5 ps margin and RVT twins for hold, as the flow's last stage does. Swaps
+keep every wire, so they are applied to the frozen database as a list and need no
+routing. Only if a miss is left do sizing and buffering follow, and the router then
+takes the nets that lost their wires.
+
 Estimates
 =========
 
