@@ -116,3 +116,15 @@ The margin went to the decode paths, as the specification expected of the wire t
 flow's report of that loop) and 11 ps on the tag compare. The
 10% of wire capacitance added 0.5 mW of switching power and 0.2 mV of drop on VSS, well
 inside the 2 mV reserve of the grid.
+
+Release run
+-----------
+
+The same ``make signoff SIGNOFF_FLAGS=--release`` went on with ``make eco-signoff``: no ECO
+stage was rebuilt, the ECO's own checks and views check passed again, the scan shift of
+the ECO'd netlist passed 27 of 27, and the whole sign-off of
+``signoff/lopburi_bank-eco.toml`` with the release bars ran from about 11:21 to 12:05. It
+compared E1's figures with the record (20 of 20) and ended::
+
+    SIGNOFF PASS lopburi_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels,
+    faults

@@ -92,3 +92,15 @@ The swaps' leakage is below the table's resolution at TT.
 What was not done: the stages before detailed routing were not run again, so R7's
 placement, tree, wires and their figures (tree latency, router passes, estimate against
 extraction) are R6's and are recorded in ``r6_mesh_and_tree.rst``.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit 3e080be redid the views and their
+check, the supply entry points, the scan shift (27 of 27), the four-state simulation and
+the targets on R7's database, with no stage rebuilt, and then ran the whole sign-off
+with the release bars from about 10:38 to 11:20. It compared R7's figures with the
+record (20 of 20 within 2%) and ended::
+
+    SIGNOFF PASS lopburi_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+    faults

@@ -17,10 +17,14 @@ red columns are the M5 supply straps, which take the rails up to the M8 and M9 m
 drawn). The ECO changed no wire, so the wires are those routed in run R6, and
 `scripts/gds_picture.py` draws E1's GDS byte for byte as the picture it drew from R6's.
 
-**Release 1.0 is not declared yet.** The frozen bank (run R7) and the ECO'd bank after the late kit
-update (run E1) each pass a whole sign-off run: SIGNOFF PASS on `signoff/lopburi_bank.toml`
-and on `signoff/lopburi_bank-eco.toml`, with `signoff/pending` and `tb/pending` empty
-(runs/r7_update_margin.rst and runs/e1_late_update_eco.rst).
+**Both banks are signed off.** The frozen bank (run R7) and the ECO'd
+bank after the late kit update (run E1) are signed off. `make signoff SIGNOFF_FLAGS=--release`
+ran the flow's checks and both whole sign-off runs with the release bars, and each ended
+in SIGNOFF PASS: 29 checks on `signoff/lopburi_bank.toml` and 30 on
+`signoff/lopburi_bank-eco.toml`, with `signoff/pending` and `tb/pending` empty
+(runs/r7_update_margin.rst and runs/e1_late_update_eco.rst). The sign-off inputs of the
+release runs are those of commit 3e080be. The commits after it up to the release change
+documents only.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -151,6 +155,6 @@ that the sign-off runs do not show:
 - The layer RC that makes global route's estimate match extraction was found on R5
   (`scripts/rc_correlation.tcl`) but is not in the flow; R6's gap was small enough for the
   10 ps hold margin at all but one endpoint, which the RVT swaps then mended.
-- `make signoff` was run on the build folder of R6's stages, which the content hashes
-  left in place, not on a new clone from synthesis. R6's stages from the end of synthesis
+- `make signoff` was run in this checkout on the build folder of R6's stages, which the
+  content hashes left in place, not on a new clone from synthesis. R6's stages from the end of synthesis
   to GDS took 3 hours 35 minutes on this machine.
