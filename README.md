@@ -17,13 +17,13 @@ red columns are the M5 supply straps, which take the rails up to the M8 and M9 m
 drawn). The ECO changed no wire, so the wires are those routed in run R6, and
 `scripts/gds_picture.py` draws E1's GDS byte for byte as the picture it drew from R6's.
 
-**Both banks are signed off.** The frozen bank (run R7) and the ECO'd
+**Release 1.0 is commit 45cade3 (tag `v1.0`).** The frozen bank (run R7) and the ECO'd
 bank after the late kit update (run E1) are signed off. `make signoff SIGNOFF_FLAGS=--release`
 ran the flow's checks and both whole sign-off runs with the release bars, and each ended
 in SIGNOFF PASS: 29 checks on `signoff/lopburi_bank.toml` and 30 on
 `signoff/lopburi_bank-eco.toml`, with `signoff/pending` and `tb/pending` empty
 (runs/r7_update_margin.rst and runs/e1_late_update_eco.rst). The sign-off inputs of the
-release runs are those of commit 3e080be. The commits after it up to the release change
+release runs are those of commit 3e080be. The commits after it up to 45cade3 change
 documents only.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
