@@ -205,7 +205,9 @@ clean:
 # The flow and the bench checks run side by side (4 threads and 8 jobs), and each one's failure fails CI.
 ci:
 	python3 model/run_tests.py
+	@echo "CI: model tests passed"
 	bash scripts/four_state_sim.sh
+	@echo "CI: four-state simulation passed"
 	@mkdir -p $(B)/logs
 	$(MAKE) ci-flow > $(B)/logs/ci_flow.log 2>&1 & flow=$$!; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
@@ -215,7 +217,7 @@ ci:
 	echo "CI: bench checks exit $$checks, flow through global placement exit $$built"; \
 	test $$checks -eq 0 && test $$built -eq 0
 	signoff run signoff/$(DESIGN).toml --early $(B)/5_1_global.odb -j $(SIGNOFF_JOBS)
-	@echo "CI: 5 passed, 0 failed"
+	@echo "CI: early sign-off of the globally placed database passed"
 
 # The late kit update and its ECO on the frozen routed database
 include flow/eco.mk
