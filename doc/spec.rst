@@ -740,11 +740,13 @@ item                                                count   size (µm)     area 
 data macro ``fakeram_256x64``                       20      16.72 × 42.0  14,044.8
 tag macro ``fakeram7_64x256``                       1       33.25 × 46.8  1,556.1
 map macro ``fakeram7_256x32``                       1       8.36 × 42.0   351.1
-standard cells, synthesis of the frozen RTL         67,805                9,706.0
+standard cells, synthesis of the frozen RTL         67,783                9,706.0
 total                                                                     25,658.0
 ==================================================  ======  ============  ==========
 
-The macro sizes are those of the kit's LEF. Utilisation is counted over the core, so the
+The macro sizes are those of the kit's LEF. The cell count is of standard cells only, as sign-off and
+the runs table count them. Yosys's statistics of the same netlist (``synth_flat.rpt``) give 67,805
+cells, because they count the 22 macros as cells too. Utilisation is counted over the core, so the
 core needs (macro area + cell area) / 0.48, which is 25,658 / 0.48 = 53,454 µm². The die
 is 5:1 and the core sits *m* = 1.08 µm (four rows) inside it on every side, so the die
 height *h* solves (5h - 2m)(h - 2m) = core area, which gives h = 104.70 µm. The core
