@@ -156,8 +156,13 @@ define gather_views
 	python3 scripts/check_views.py $(1)/views $(1)/6_final.def $(1)/6_final.v
 endef
 
-$(B)/views/$(DESIGN)_%.lib: $(B)/6_final.odb flow/views.tcl $(ROUTE_SETTINGS)
+$(B)/views/$(DESIGN)_%.lib: $(B)/6_final.odb flow/views.tcl $(ROUTE_SETTINGS) scripts/liberty_supplies.py
 	CORNER=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
+
+# The Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group
+.PHONY: compare-model eco-compare-model
+compare-model: $(B)/views/$(DESIGN)_SS.lib $(B)/views/$(DESIGN)_FF.lib
+	python3 scripts/compare_model.py $(B) $(B)/views $(B)/compare_model
 
 # Supply entry points for the static IR run, from the power grid
 power-sources: $(B)/3_pdn.odb

@@ -44,6 +44,13 @@ SPEF and the shift SDC. The SDC files call ``at_mean_arrival`` from the sign-off
 SDC helpers, so they are read where that tool is installed. The abstract obstructs M1
 to M9 over the whole bank, so no chip signal crosses it.
 
+Each Liberty model declares the bank's supplies as ``pg_pin`` groups, ``VDD`` as primary
+power and ``VSS`` as primary ground, with a ``voltage_map`` at the corner's voltage taken
+from the kit's Liberty (0.63 V at SS, 0.70 V at TT, 0.77 V at FF). Every signal pin is
+related to both, so chip timing sees no unconstrained supply input.
+``scripts/liberty_supplies.py`` writes this form from OpenSTA's model, and the netlist
+with supplies and the LEF keep ``VDD`` and ``VSS`` as ports.
+
 The SRAM macros have typical-only abstract models of timing and power in the kit. Every
 corner's Liberty model therefore contains the macros' typical delays, and every timing
 or power figure that involves a macro is an estimate. The macro cells in the GDS are
@@ -63,9 +70,9 @@ view           evidence
 Liberty        ``scripts/check_views.py`` passes on both banks: 1,259 ports,
                1,246 clock-to-output tables ordered by corner. Median
                clock-to-output 600.2, 460.3 and 380.1 ps at SS, TT and FF (R7).
-               ``VDD`` and ``VSS`` appear as plain input pins in every model,
-               which the check reports and leaves out. The values were not
-               compared with a flat timing run.
+               Every model gives ``VDD`` and ``VSS`` as supply pins, which the
+               check requires (run F1's views with the supply pins written). The
+               values are compared with flat timing below
 abstract LEF   the same check: pins, layers and centres equal the DEF's, size
                523.80 x 104.76 µm. Obstructions and antenna data were not checked
 GDS            sign-off's DRC and LVS ran on it and pass
@@ -75,6 +82,41 @@ netlist        sign-off's equivalence, structure and gate-level bench pass, and
 SPEF           sign-off's parasitics check passes
 SDC            sign-off's sdc, constrained and exceptions checks pass
 =============  ===================================================================
+
+Liberty models against flat timing
+----------------------------------
+
+``make compare-model`` times every port group twice in plain OpenSTA, once on the
+Liberty model in a wrapper and once flat on the netlist and SPEF, with a 20 ps input
+transition on every input (clocks included), 10 fF on every output, propagated clocks
+and no derate or uncertainty (``scripts/compare_model.py``). The table gives the model
+minus flat timing on the frozen bank of run F1, in ps. A negative clock-to-output
+difference and a positive minimum clock-to-output difference are both optimistic.
+
+=====================================  ============  ============
+port group and quantity                SS            FF
+=====================================  ============  ============
+command and fill, setup and hold       -0.2 to +0.1  -0.5 to +1.2
+APB inputs, setup and hold             -0.2 to +0.2  -0.9 to +0.9
+response and ``cmd_ready``, max        -9.3 to -6.4  -7.9 to -5.0
+response and ``cmd_ready``, min        +18.4 to      +9.8 to
+                                       +29.3         +15.1
+APB outputs, max                       -7.4 to -6.2  -6.0 to -5.0
+APB outputs, min                       +0.3 to +4.2  -2.5 to -0.4
+=====================================  ============  ============
+
+The largest difference is the minimum clock-to-output of ``cmd_ready``, 29.3 ps later
+in the model than flat at SS and 15.1 ps at FF. OpenSTA's ``write_timing_model`` keeps
+only the latest arrival in each clock-to-output table, while flat timing gives the
+register's clock an early latency some 24 ps below the late one at SS (the kit's
+Liberty gives pin capacitance as a range) and a faster data edge. Chip hold checks on
+paths from the bank's outputs must therefore keep 30 ps of margin at SS and 15 ps at FF,
+or be timed flat. The maximum clock-to-output is 5 to 9 ps early in the model. About
+4 to 6 ps of that is the clock slew, because the model is written with an ideal edge at
+``clk`` and ``pclk``, and the rest is the 10 fF load, which the model takes as a lumped
+capacitance and flat timing places behind the port's wire. The ECO'd bank gives the same
+picture within 0.2 ps (largest difference +29.1 ps at SS). Only one transition and one
+load were compared, and TT, the scan ports, the resets and the shift mode were not.
 
 Pins
 ====

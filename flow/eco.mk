@@ -61,8 +61,11 @@ $(B)/eco/6_final.gds: $(B)/eco/6_final.odb $(B)/eco/klayout.lyt
 eco-views: $(addprefix $(B)/eco/views/,$(VIEW_LIBS)) $(B)/eco/6_final.gds
 	$(call gather_views,$(B)/eco)
 
-$(B)/eco/views/$(DESIGN)_%.lib: $(B)/eco/6_final.spef flow/views.tcl $(ROUTE_SETTINGS)
+$(B)/eco/views/$(DESIGN)_%.lib: $(B)/eco/6_final.spef flow/views.tcl $(ROUTE_SETTINGS) scripts/liberty_supplies.py
 	BUILD_DIR=$(B)/eco CORNER=$* $(OPENROAD) -log $(B)/logs/eco_views_$*.log flow/views.tcl
+
+eco-compare-model: $(B)/eco/views/$(DESIGN)_SS.lib $(B)/eco/views/$(DESIGN)_FF.lib
+	python3 scripts/compare_model.py $(B)/eco $(B)/eco/views $(B)/eco/compare_model
 
 # Sign-off of the ECO: the project's own checks, then the whole sign-off run of its configuration
 eco-signoff: eco eco-views

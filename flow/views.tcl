@@ -15,7 +15,20 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 file mkdir $build_dir/views
-write_timing_model -library_name ${design}_$corner $build_dir/views/${design}_$corner.lib
+set model $build_dir/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $model.raw
+
+# Supply pins
+# OpenSTA writes VDD and VSS as plain inputs, which a chip timing run would see as two unconstrained inputs. They
+# become pg_pin groups at the voltages of the kit's Liberty of this corner, and every signal pin is related to them.
+set status [catch {exec python3 scripts/liberty_supplies.py $model.raw $model {*}[cell_libs $corner {LVT SLVT}]} result]
+file delete $model.raw
+puts $result
+if {$status} {
+  file delete $model
+  error "supply pins of $model not written"
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
 }

@@ -10,6 +10,7 @@ from pathlib import Path
 DESIGN = "lopburi_bank"
 CORNERS = ("FF", "TT", "SS")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+LIBERTY_SUPPLIES = {"VDD": "primary_power", "VSS": "primary_ground"}
 CENTRE_TOLERANCE = 0.01
 EDGE_TOLERANCE = 0.0005
 FAST_MARGIN = 0.10
@@ -464,12 +465,11 @@ def liberty_view(path):
     if len(cells) != 1:
         raise CannotCheck(f"{path}: no cell {DESIGN}")
     pins = {}
-    supplies = {}
+    plain_supplies = {}
 
-    def add_pin(name, group, direction):
-        # OpenSTA writes the supplies as plain input pins; they are kept out of the port sets.
+    def add_pin(name, group, direction, bus=None):
         if name in SUPPLIES:
-            supplies[name] = group.attributes.get("direction", direction)
+            plain_supplies[name] = group.attributes.get("direction", direction)
             return
         arcs = []
         for timing in group.children("timing"):
@@ -483,8 +483,11 @@ def liberty_view(path):
                 tables[table.kind] = (index, [value * scale for value in values])
             arcs.append({"related": timing.attributes.get("related_pin", ""),
                          "type": timing.attributes.get("timing_type", "combinational"), "tables": tables})
+        related = {}
+        for attribute in ("related_power_pin", "related_ground_pin"):
+            related[attribute] = group.attributes.get(attribute, bus.attributes.get(attribute) if bus else None)
         pins[name] = {"direction": group.attributes.get("direction", direction),
-                      "clock": group.attributes.get("clock") == "true", "arcs": arcs}
+                      "clock": group.attributes.get("clock") == "true", "arcs": arcs, "related": related}
 
     for child in cells[0].groups:
         if child.kind == "pin":
@@ -499,7 +502,7 @@ def liberty_view(path):
                     raise CannotCheck(f"{path}: bus {bus} without pins or a known bus_type")
                 bits = expand(bus, int(bus_type.attributes["bit_to"]), int(bus_type.attributes["bit_from"]))
                 for name in bits:
-                    add_pin(name, child, None)
+                    add_pin(name, child, None, child)
             for member in members:
                 for name in member.names:
                     found = re.match(r"^(?:(.*)\[)?(\d+)(?::(\d+))?\]?$", plain(name))
@@ -508,10 +511,20 @@ def liberty_view(path):
                     first = int(found.group(2))
                     last = int(found.group(3)) if found.group(3) else first
                     for bit_name in expand(bus, first, last):
-                        add_pin(bit_name, member, child.attributes.get("direction"))
+                        add_pin(bit_name, member, child.attributes.get("direction"), child)
     if not pins:
         raise CannotCheck(f"{path}: cell {DESIGN} has no pins")
     conditions = {key: library.attributes.get(key, "?") for key in ("nom_voltage", "nom_temperature", "nom_process")}
+    voltages = {}
+    for arguments in library.complex.get("voltage_map", []):
+        if len(arguments) != 2:
+            raise CannotCheck(f"{path}: unreadable voltage_map {arguments}")
+        voltages[plain(arguments[0])] = float(arguments[1])
+    pg_pins = {}
+    for group in cells[0].children("pg_pin"):
+        for name in group.names:
+            pg_pins[plain(name)] = (group.attributes.get("pg_type"), group.attributes.get("voltage_name"))
+    supplies = {"voltage_map": voltages, "pg_pins": pg_pins, "plain": plain_supplies}
     return library.names[0] if library.names else "", conditions, pins, supplies
 
 
@@ -545,6 +558,38 @@ def check_supplies(lef_pins, def_pins):
             fail(f"LEF supply pin {name} has no shape")
         if name not in def_pins:
             fail(f"supply pin {name} is not in the DEF")
+
+
+def check_liberty_supplies(corner, conditions, pins, supplies):
+    voltages = supplies["voltage_map"]
+    for name in LIBERTY_SUPPLIES:
+        if name not in voltages:
+            fail(f"{corner}: no voltage_map for {name}")
+    if "VDD" in voltages:
+        try:
+            if abs(voltages["VDD"] - float(conditions["nom_voltage"])) > 1e-6:
+                fail(f"{corner}: voltage_map VDD {voltages['VDD']} V is not nom_voltage {conditions['nom_voltage']} V")
+        except ValueError:
+            fail(f"{corner}: nom_voltage {conditions['nom_voltage']} is not a number")
+    if voltages.get("VSS", 0.0) != 0.0:
+        fail(f"{corner}: voltage_map VSS is {voltages['VSS']} V, not 0")
+    for name, pg_type in LIBERTY_SUPPLIES.items():
+        if name in supplies["plain"]:
+            fail(f"{corner}: {name} is a plain {supplies['plain'][name]} pin, not a pg_pin")
+        if name not in supplies["pg_pins"]:
+            fail(f"{corner}: no pg_pin {name}")
+            continue
+        found_type, voltage_name = supplies["pg_pins"][name]
+        if found_type != pg_type:
+            fail(f"{corner}: pg_pin {name} has pg_type {found_type}, not {pg_type}")
+        if voltage_name != name:
+            fail(f"{corner}: pg_pin {name} has voltage_name {voltage_name}, not {name}")
+        elif name not in voltages:
+            fail(f"{corner}: pg_pin {name} names voltage {voltage_name}, which has no voltage_map")
+    for attribute, supply in (("related_power_pin", "VDD"), ("related_ground_pin", "VSS")):
+        unrelated = [name for name, pin in pins.items() if pin["related"][attribute] != supply]
+        if unrelated:
+            fail(f"{corner}: {len(unrelated)} signal pins without {attribute} {supply}: {compress(unrelated)}")
 
 
 # Geometry
@@ -738,6 +783,9 @@ def main():
             port_views[f"{corner} Liberty"] = {name: lower_direction(pin["direction"])
                                                for name, pin in libraries[corner][2].items()}
         compare_ports(netlist, port_views)
+        for corner in CORNERS:
+            name, conditions, pins, supplies = libraries[corner]
+            check_liberty_supplies(corner, conditions, pins, supplies)
 
         # Geometry
         compare_geometry(size, width, height, lef_pins, def_pins)
@@ -781,19 +829,17 @@ def main():
         print(f"  {corner}: {name}, {conditions['nom_voltage']} V {conditions['nom_temperature']} C, "
               f"median clock-to-output {medians[corner]:.1f} ps, clock latency (ps) {latency or 'none'}, "
               f"{len(unconstrained)} of {len(data_inputs)} data inputs without a constraint arc")
-    supply_notes = {}
     for corner in CORNERS:
-        note = ", ".join(f"{name} as a plain {direction} pin" for name, direction in sorted(libraries[corner][3].items()))
-        if note:
-            supply_notes.setdefault(note, []).append(corner)
-    for note, corners in supply_notes.items():
-        print(f"Liberty {', '.join(corners)}: {note}, left out of the port sets")
+        supplies = libraries[corner][3]
+        print(f"  {corner} supplies: " + ", ".join(
+            f"{name} {supplies['pg_pins'].get(name, ('no pg_pin',))[0]} at {supplies['voltage_map'].get(name, '?')} V"
+            for name in LIBERTY_SUPPLIES))
     unconstrained = constraint_counts[CORNERS[-1]][1]
     if unconstrained:
         print(f"inputs without a constraint arc at {CORNERS[-1]}: {compress(unconstrained)}")
-    print("not checked: Liberty values against a flat timing run of the routed design, the scan mode "
-          "(the models hold the functional mode), pin capacitance, power and leakage, LEF OBS and antenna data, "
-          "DEF sections other than DIEAREA and PINS, the netlist beyond its port list")
+    print("not checked: Liberty values against flat timing (scripts/compare_model.py compares them apart), "
+          "the scan mode (the models hold the functional mode), pin capacitance, power and leakage, LEF OBS and "
+          "antenna data, DEF sections other than DIEAREA and PINS, the netlist beyond its port list")
     print(f"time: {time.time() - start:.1f} s")
     if failures:
         print(f"views check: {len(failures)} FAIL lines")
