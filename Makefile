@@ -154,9 +154,29 @@ define gather_views
 	  ln -sfn ../$$view $(DESIGN)$${view#6_final}; done
 	cp $(SDC) $(1)/views/
 	python3 scripts/check_views.py $(1)/views $(1)/6_final.def $(1)/6_final.v
+	$(call handoff_sdc,$(1))
 endef
 
-$(B)/views/$(DESIGN)_%.lib: $(B)/6_final.odb flow/views.tcl $(ROUTE_SETTINGS) scripts/liberty_supplies.py
+# Hand-off SDC in plain SDC for each mode and corner, with the port budgets in numbers, each checked against the
+# committed SDC's timing in a plain OpenSTA session. The six run side by side on one thread each.
+define handoff_sdc
+	@mkdir -p $(1)/logs
+	rm -f $(1)/logs/check_handoff_sdc_*.txt; jobs=""; for mode in func shift; do for corner in SS TT FF; do \
+	  sdc=$(1)/views/$(DESIGN).$$mode.$$corner.sdc; \
+	  ( BUILD_DIR=$(1) MODE=$$mode CORNER=$$corner OUT=$$sdc openroad -threads 1 -no_init -exit \
+	      -log $(1)/logs/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl > /dev/null && \
+	    python3 scripts/check_handoff_sdc.py $(1) $$mode $$corner $$sdc \
+	      > $(1)/logs/check_handoff_sdc_$${mode}_$$corner.txt 2>&1 || { rm -f $$sdc; exit 1; } ) & jobs="$$jobs $$!"; \
+	done; done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	cat $(1)/logs/check_handoff_sdc_*.txt; test $$failed -eq 0
+endef
+
+$(B)/hash/views.sha: $(B)/6_final.odb FORCE
+	$(call hash,$< $(B)/6_final.spef flow/views.tcl scripts/liberty_supplies.py $(SETTINGS) $(LATE_SETTINGS) \
+	  $(ROUTE_SETTINGS))
+
+$(B)/views/$(DESIGN)_%.lib: $(B)/hash/views.sha
 	CORNER=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
 
 # The Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group

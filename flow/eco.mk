@@ -61,7 +61,10 @@ $(B)/eco/6_final.gds: $(B)/eco/6_final.odb $(B)/eco/klayout.lyt
 eco-views: $(addprefix $(B)/eco/views/,$(VIEW_LIBS)) $(B)/eco/6_final.gds
 	$(call gather_views,$(B)/eco)
 
-$(B)/eco/views/$(DESIGN)_%.lib: $(B)/eco/6_final.spef flow/views.tcl $(ROUTE_SETTINGS) scripts/liberty_supplies.py
+$(B)/hash/eco_views.sha: $(B)/eco/6_final.spef FORCE
+	$(call hash,$< $(B)/eco/6_final.odb flow/views.tcl scripts/liberty_supplies.py $(ECO_SETTINGS))
+
+$(B)/eco/views/$(DESIGN)_%.lib: $(B)/hash/eco_views.sha
 	BUILD_DIR=$(B)/eco CORNER=$* $(OPENROAD) -log $(B)/logs/eco_views_$*.log flow/views.tcl
 
 eco-compare-model: $(B)/eco/views/$(DESIGN)_SS.lib $(B)/eco/views/$(DESIGN)_FF.lib
