@@ -31,8 +31,11 @@ gate netlist           ``lopburi_bank.v``, and                   chip LVS, gate-
                        ``lopburi_bank_pg.v`` with the supplies   scan
 parasitics             ``lopburi_bank.spef``                     timing of the bank's own paths
 placement and routing  ``lopburi_bank.def``                      tools that read DEF
-constraints            ``lopburi_bank.func.sdc`` and             the bank's own timing and its
-                       ``lopburi_bank.shift.sdc``                budgets in each mode
+constraints            ``lopburi_bank.func.SS.sdc`` and the      the bank's own timing and its
+                       same for TT, FF and ``shift``             budgets, by mode and corner, in
+                                                                 plain SDC
+sign-off constraints   ``lopburi_bank.func.sdc`` and             the committed constraints, which
+                       ``lopburi_bank.shift.sdc``                need the sign-off tool's helpers
 =====================  ========================================  ====================================
 
 The GDS, netlists, DEF and SPEF in ``views/`` are links to the final stage's files, and
@@ -40,9 +43,38 @@ the SDC files are copies of the committed ones. The kit's extraction rules hold 
 process corner (the ECO's updated rules as well), so a single SPEF serves SS, TT and FF.
 The Liberty models carry the clocks and the functional mode only, without the SDC's
 driving cell and port budgets, so shift timing at the chip level needs the netlist, the
-SPEF and the shift SDC. The SDC files call ``at_mean_arrival`` from the sign-off tool's
-SDC helpers, so they are read where that tool is installed. The abstract obstructs M1
-to M9 over the whole bank, so no chip signal crosses it.
+SPEF and the shift SDC. The abstract obstructs M1 to M9 over the whole bank, so no chip
+signal crosses it.
+
+The committed SDC files call ``at_mean_arrival`` from the sign-off tool's SDC helpers,
+which the chip's tools lack. ``flow/handoff_sdc.tcl`` therefore writes a hand-off SDC for
+each mode and corner from the final database. It keeps the committed file's commands and
+comments in order and replaces each port budget's reference register by that register's
+clock arrival at the corner, early for ``-min`` and late for ``-max``. An input budget
+grows by the arrival and an output budget shrinks by it. The file sets propagated
+clocks, since the numbers hold only with the bank's built tree. OpenSTA applies no
+reconvergence credit to a reference pin, so the numbers give the same slack as the
+reference. These are the reference registers and arrivals in ps (run F1):
+
+======  ======  ====================================  =============  ==============
+bank    corner  ``clk`` reference register            ``clk`` early  ``pclk`` early
+                                                      / late         / late
+======  ======  ====================================  =============  ==============
+frozen  SS      ``u_regs.counter_value[42]_reg``      433.9 / 503.2  79.6 / 92.0
+frozen  TT      ``g_column[15]`` response symbol      339.8 / 395.1  56.8 / 65.5
+frozen  FF      ``g_column[10].u_column.fill_a[15]``  286.3 / 333.0  44.1 / 50.6
+ECO'd   SS      ``u_regs.counter_value[165]_reg``     445.3 / 515.3  80.2 / 92.6
+ECO'd   TT      ``g_column[17]`` response symbol      348.9 / 405.0  57.2 / 65.9
+ECO'd   FF      ``u_decode`` lane 0 ``val_onehot_a``  294.3 / 341.3  44.3 / 50.9
+======  ======  ====================================  =============  ==============
+
+``scripts/check_handoff_sdc.py`` runs after each file is written. It times the final
+database as the final stage does, with the committed SDC in OpenROAD, and again in a
+plain OpenSTA session with the kit's Liberty, the view netlist, the SPEF and the hand-off
+SDC, which must read with no warning. The worst setup and hold slack, overall, from the
+inputs and to the outputs, must agree within 0.05 ps with the same start and end points.
+The netlist's tap, fill and decap cells have no Liberty, so the plain session declares
+them as empty modules.
 
 Each Liberty model declares the bank's supplies as ``pg_pin`` groups, ``VDD`` as primary
 power and ``VSS`` as primary ground, with a ``voltage_map`` at the corner's voltage taken
@@ -80,7 +112,10 @@ netlist        sign-off's equivalence, structure and gate-level bench pass, and
                ``make scan-shift`` passes 27 of 27 checks (24 chains, scan enable,
                chain report, macros idle)
 SPEF           sign-off's parasitics check passes
-SDC            sign-off's sdc, constrained and exceptions checks pass
+SDC            sign-off's sdc, constrained and exceptions checks pass on the
+               committed SDC. The hand-off SDC of both modes at SS, TT and FF
+               gives the committed timing within 0.001 ps on both banks (run F1,
+               ``runs/f1_fresh_clone_rebuild.rst``)
 =============  ===================================================================
 
 Liberty models against flat timing

@@ -6,7 +6,7 @@ Every run that decided something has a record beside this table. Setup slacks ar
 the SS corner and hold slacks at FF (E1's with the late update's extraction rules), with 5% OCV on cells and nets, 10% on the macros,
 30 ps setup and 8 ps hold uncertainty, scan flops and clock gates in. Up to placement
 the clocks are ideal, after it they are propagated through the built tree. Cell counts
-include buffers, taps and clock gates, not the 22 macros or fill.
+include buffers and clock gates, not the 22 macros, the tap cells or fill (7,037 taps in F1).
 
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 run   date        tree             LANES  stage reached  WNS (ps)  TNS      hold    overflow  DRC      cell area   cells     util
@@ -44,11 +44,19 @@ R7    2026-12-21  1ee0bed          2      R6's routing,  +35.1     0        +1.9
                   (RTL), 335b6e5          new last
                   (flow)                  stage, whole
                                           sign-off run
-                                          (SIGNOFF PASS)
+                                          (SIGNOFF
+                                          PASS)
 E1    2026-12-21  R7's database,   2      late update's  +17.3     0        +2.6    0         0        11,914      78,563    52.1
                   335b6e5 (flow)          ECO, whole
                                           sign-off run
-                                          (SIGNOFF PASS)
+                                          (SIGNOFF
+                                          PASS)
+F1    2026-12-21  1ee0bed          2      R7 and E1      +35.1     0        +1.9    0         0        11,914      78,563    52.1
+                  (RTL), 8a8c52d          from a fresh
+                  (flow)                  clone, both
+                                          release runs
+                                          (SIGNOFF
+                                          PASS)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -79,6 +87,9 @@ Records:
 * ``e1_late_update_eco.rst`` (E1): the late kit update applied to R7's database, its
   cost, the ECO (no change needed) and the whole sign-off run of the ECO'd bank with the
   updated extraction rules (SIGNOFF PASS).
+* ``f1_fresh_clone_rebuild.rst`` (F1): release 1.0 rebuilt from synthesis on a fresh
+  clone with the release bars, its times by stage, and the hand-off SDC and Liberty
+  models of the later views checked on its databases.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

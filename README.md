@@ -9,13 +9,16 @@ the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED p
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 The design is built with two decode lanes (LANES = 2).
 
-![Routed layout of the ECO'd bank, M3 to M7 (run E1)](runs/r6_routed.png)
+![Floorplan of the ECO'd bank, cells and macros coloured by unit (run F1)](runs/f1_floorplan.png)
 
-The ECO'd bank of run E1 (RTL 1ee0bed, flow 335b6e5): signal wires on M3 (green), M4
-(orange), M5 (red), M6 (purple) and M7 (teal), macro outlines in black. The evenly spaced
-red columns are the M5 supply straps, which take the rails up to the M8 and M9 mesh (not
-drawn). The ECO changed no wire, so the wires are those routed in run R6, and
-`scripts/gds_picture.py` draws E1's GDS byte for byte as the picture it drew from R6's.
+The ECO'd bank as rebuilt from a fresh clone in run F1, drawn by `scripts/layout_picture.tcl`
+and `scripts/layout_picture.py` from its final database. The tag macro, the erasure map's
+macro and the 20 data macros (named by code position, 0 to 3 the check symbols) are
+filled in a dark shade of their unit's colour. Standard cells are coloured by unit, and
+grey marks the hold, repair, port and clock buffers, which carry no unit's name. The black
+bands outside the die are the port groups: command and fill on the north edge, the
+response on the south edge, and APB, scan, clocks and resets on the west edge. The routed
+layers are drawn in `runs/r6_routed.png`.
 
 **Release 1.0 is commit 45cade3 (tag `v1.0`).** The frozen bank (run R7) and the ECO'd
 bank after the late kit update (run E1) are signed off. `make signoff SIGNOFF_FLAGS=--release`
@@ -24,7 +27,17 @@ in SIGNOFF PASS: 29 checks on `signoff/lopburi_bank.toml` and 30 on
 `signoff/lopburi_bank-eco.toml`, with `signoff/pending` and `tb/pending` empty
 (runs/r7_update_margin.rst and runs/e1_late_update_eco.rst). The sign-off inputs of the
 release runs are those of commit 3e080be. The commits after it up to 45cade3 change
-documents only.
+documents only. Run F1 repeated the release run on a fresh clone of 8a8c52d with an
+empty build folder: every stage ran from synthesis in 5 hours 5 minutes, both whole
+sign-off runs ended in SIGNOFF PASS, and every figure equalled R7's and E1's
+(runs/f1_fresh_clone_rebuild.rst).
+
+Since release 1.0 the views hold a hand-off SDC for each mode and corner in plain SDC,
+checked against the committed constraints' timing, and Liberty models with `VDD` and
+`VSS` as supply pins, compared with flat timing (`doc/integration.rst`, section Views).
+These views were made and checked by `make views` and `make eco-views` on F1's
+databases. No whole release run from a fresh clone has yet been made of a commit that
+holds them.
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -52,7 +65,7 @@ update's extraction rules (M1 to M7 capacitance x1.1).
 | starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 52.1% routed | 52.1% |
 | static IR drop | 3% per rail | VDD 2.04% (14.3 mV, at the erasure map), VSS 1.46% (10.2 mV), at 154.2 mW | VDD 2.04% (14.3 mV), VSS 1.49% (10.4 mV), at 154.7 mW |
 | routing, DRC, LVS | clean | pass | pass |
-| size | about 50,000 cells, 22 macros | 67,783 synthesised, 69,252 placed, 78,563 after routing with the clock tree and 7,678 hold buffers | 78,563, none added |
+| size | about 50,000 cells, 22 macros | 67,783 standard cells synthesised, 69,252 placed, 78,563 after routing with the clock tree and 7,678 hold buffers, all without the 7,037 tap cells (sign-off's count; Yosys's statistics give 67,805 with the 22 macros), counted on run F1, which rebuilt R7 with the same figures | 78,563, none added |
 | clock tree latency | about 400 ps at SS (plan) | 492 ps mean (456 to 511) at SS, regions' means within 18 ps, own script (R6's tree) | same tree |
 | coverage | 90% of lines and branches | pass | pass |
 | mutants | 26 of 30 and 14 of 20 | both items pass | pass |
@@ -68,7 +81,8 @@ which took 17.8 ps of it, and no banned cell was in use.
 |---|---|
 | `make ci` | the test command: model tests, four-state simulation, bench, coverage and mutants by sign-off, the flow through global placement with its floorplan and scan checks, and the early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
-| `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, Liberty for SS, TT and FF, netlists, DEF, SPEF and the SDC of each mode, then `scripts/check_views.py` |
+| `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, Liberty for SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
+| `make compare-model` | the Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group (`eco-compare-model` for the ECO'd bank) |
 | `make kit-update` | the late kit update, written to `build/lopburi_bank/kit_update/` from the installed kit |
 | `make eco` | the update's ECO on the frozen routed database, to `build/lopburi_bank/eco/` |
 | `make eco-views` | the same views of the ECO'd bank, in `build/lopburi_bank/eco/views/` |
@@ -100,7 +114,10 @@ on a bad input:
 | `scripts/check_targets.tcl` (SLVT share at most 32%, start utilisation 48%) | the placed database given as the start: `FAIL start utilisation 50.33% is not 48.0% within 0.5`; two cells in five swapped to SLVT: `FAIL SLVT share 40.00% is over 32.0%`, exit 1 |
 | `scripts/scan_shift_sim` (every chain shifts at its length and parity, scan enable reaches every scan flop and gate, macros idle) | one chain link cut: `trace reaches an unconnected pin after 416 flops`; two flops swapped: `order departs from the report at flop 100`; an `SE` pin tied low and a macro enable on `scan_en`: three failures, exit 1 |
 | `flow/route_repair.tcl` (the repair on the routed database changes only flavour twins, and no clock tree cell) | a resizing repair in place of the swaps: `repair changed ... from INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_L, which is not its flavour twin`; a clock sub-tap swapped to RVT: `[ERROR FLW-0049] repair changed clock_subtap_124, a clock tree cell, from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R`, stage stopped |
-| `scripts/check_views.py` (hand-off views: ports and directions in netlist, DEF, LEF and Liberty, pin geometry, corners ordered FF < TT < SS) | the FF model replaced by the SS one: `FAIL lopburi_bank_FF.lib holds library lopburi_bank_SS` and 13 more lines; a LEF pin removed: `FAIL port rsp_data[3] of the netlist is not in the LEF`, exit 1 |
+| `scripts/check_views.py` (hand-off views: ports and directions in netlist, DEF, LEF and Liberty, supply pins of the models, pin geometry, corners ordered FF < TT < SS) | the FF model replaced by the SS one: `FAIL lopburi_bank_FF.lib holds library lopburi_bank_SS` and 13 more lines; a LEF pin removed: `FAIL port rsp_data[3] of the netlist is not in the LEF`; `VDD` back as an input pin of the SS model: `FAIL SS: VDD is a plain input pin, not a pg_pin`, exit 1 |
+| `scripts/check_handoff_sdc.py` (a hand-off SDC reads in plain OpenSTA with no warning and gives the committed SDC's worst slacks, from the inputs and to the outputs) | `scan_in[1]` to `scan_in[23]` given 10 ps more input budget: `FAIL input_setup: committed 84.2997 ... hand-off 74.2992`; a port name that matches nothing: the warning fails it, exit 1 |
+| `flow/handoff_sdc.tcl` (stops on a command it can't translate) | an `unset_case_analysis` and a `-clock_fall` on a referenced delay in a changed copy of the constraints: FLW-0132 and FLW-0138 |
+| `scripts/layout_picture.tcl` (every macro and port belongs to a known unit or group) | a broken pattern for the map macro: FLW-0120; an unplaced cell (the floorplan database): FLW-0122 |
 | `scripts/kit_update.py --check-only` (updated rules and layer RC are the kit's with M1 to M7 capacitance x1.1) | M4 left unscaled in the rules, M5 left unscaled in the layer RC: both fail |
 | `scripts/check_banned_cells.tcl` (no instance of a banned cell) | `BUFx2_ASAP7_75t_R` added to the list: `FAIL build/lopburi_bank/eco/6_final.odb holds 3 instances of banned cells`, exit 1 |
 | `scripts/check_eco_frozen.tcl` (outline, pins, macros, fixed cells and supply wiring as frozen) | the erasure map moved 1 µm: `changed: fixed cell u_erasure_map.u_sram.u_macro is fakeram7_256x32 {87880 31392} R0 FIRM, frozen ... {86880 31392}`, exit 1 |
@@ -152,11 +169,18 @@ that the sign-off runs do not show:
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
 - The supply entry points are an assumed bump plan (doc/integration.rst, section Supply).
-- The Liberty models give `VDD` and `VSS` as plain input pins, and their values were not
-  compared with a flat timing run.
+- The Liberty models keep only the latest arrival in each clock-to-output table. Their
+  minimum clock-to-output is up to 29.3 ps later than flat timing at SS (15.1 ps at FF) on
+  `cmd_ready` and the response, which is optimistic for chip hold on those paths. Their
+  maximum is 5 to 9 ps early, mostly because they are written with an ideal clock edge.
+  An early model for each corner and a clock transition when writing were tried outside
+  the flow and brought the differences within 3.5 ps, but are not in the flow
+  (`doc/integration.rst`, section Liberty models against flat timing).
+- The hand-off SDC check compares only the worst path of each figure, so a wrong budget
+  on a port that is not the worst would pass it.
 - The layer RC that makes global route's estimate match extraction was found on R5
   (`scripts/rc_correlation.tcl`) but is not in the flow; R6's gap was small enough for the
   10 ps hold margin at all but one endpoint, which the RVT swaps then mended.
-- `make signoff` was run in this checkout on the build folder of R6's stages, which the
-  content hashes left in place, not on a new clone from synthesis. R6's stages from the end of synthesis
-  to GDS took 3 hours 35 minutes on this machine.
+- The views added after release 1.0 have not been through a whole `make signoff` from a
+  fresh clone. F1 ran that for release 1.0 (5 hours 5 minutes), and the new views were
+  made by `make views` and `make eco-views` on its databases.
