@@ -95,7 +95,8 @@ A stage is rebuilt when the content of its inputs changes. `make ci` took 23 to 
 minutes while the flow and the bench checks ran one after the other. With the two side
 by side, CI's last run passed in 1,029 s (17.2 minutes), and `.ci/run` in a fresh clone
 of release 1.0 with an empty `HOME` passed in 1,056 s (17.6 minutes), inside the 20
-minutes aimed at.
+minutes aimed at. `.ci/run` in a fresh clone of 9de3e3f with an empty `HOME` passed in
+1,026 s.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
