@@ -141,9 +141,10 @@ $(B)/6_final.gds: $(B)/6_final.odb $(B)/klayout.lyt
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/6_gds.log 2>&1 || { tail -20 $(B)/logs/6_gds.log; exit 1; }
 
-# Hand-off views: abstract LEF and one Liberty model a corner, each corner in a session of its own, beside links to
-# the GDS, netlist, DEF and SPEF of the final stage and copies of the SDC of each mode. The kit's extraction rules
-# hold one process corner, so one SPEF serves SS, TT and FF.
+# Hand-off views: abstract LEF and a late and an early Liberty model a corner, each corner in a session of its own
+# that writes both models (the early one, lopburi_bank_CORNER_early.lib, is not a target of its own, and the views
+# check fails without it), beside links to the GDS, netlist, DEF and SPEF of the final stage and copies of the SDC
+# of each mode. The kit's extraction rules hold one process corner, so one SPEF serves SS, TT and FF.
 VIEW_LIBS := $(DESIGN)_SS.lib $(DESIGN)_TT.lib $(DESIGN)_FF.lib
 
 views: $(addprefix $(B)/views/,$(VIEW_LIBS)) $(B)/6_final.gds
@@ -173,7 +174,7 @@ define handoff_sdc
 endef
 
 $(B)/hash/views.sha: $(B)/6_final.odb FORCE
-	$(call hash,$< $(B)/6_final.spef flow/views.tcl scripts/liberty_supplies.py $(SETTINGS) $(LATE_SETTINGS) \
+	$(call hash,$< $(B)/6_final.spef flow/views.tcl scripts/early_model.py scripts/liberty_supplies.py $(SETTINGS) $(LATE_SETTINGS) \
 	  $(ROUTE_SETTINGS))
 
 $(B)/views/$(DESIGN)_%.lib: $(B)/hash/views.sha

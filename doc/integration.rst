@@ -16,17 +16,20 @@ Views
 The views are built from the final database of the flow and are never committed.
 ``make views`` builds them for the frozen bank in ``build/lopburi_bank/views/``, and
 ``make eco-views`` builds the same set for the bank after the late kit update's ECO in
-``build/lopburi_bank/eco/views/``. Each Liberty model is written in an OpenROAD session
-of its own, because with several corners loaded the fast model would get the slow
-corner's clock-to-output delays.
+``build/lopburi_bank/eco/views/``. Each corner's Liberty models are written in an
+OpenROAD session of their own, because with several corners loaded the fast model would
+get the slow corner's clock-to-output delays.
 
 =====================  ========================================  ====================================
 view                   file in ``views/``                        use
 =====================  ========================================  ====================================
 layout                 ``lopburi_bank.gds``                      chip assembly
 abstract               ``lopburi_bank.lef``                      placement and routing
-timing model           ``lopburi_bank_SS.lib``, ``_TT.lib`` and  chip timing in the functional mode,
-                       ``_FF.lib``                               clocks propagated through the bank
+timing model, late     ``lopburi_bank_SS.lib``, ``_TT.lib`` and  chip timing in the functional mode,
+                       ``_FF.lib``                               clocks propagated through the bank:
+                                                                 maximum delays (``read_liberty -max``)
+timing model, early    ``lopburi_bank_SS_early.lib``, and the    the same corner's minimum delays
+                       same for TT and FF                        (``read_liberty -min``)
 gate netlist           ``lopburi_bank.v``, and                   chip LVS, gate-level simulation,
                        ``lopburi_bank_pg.v`` with the supplies   scan
 parasitics             ``lopburi_bank.spef``                     timing of the bank's own paths
@@ -72,9 +75,33 @@ ECO'd   FF      ``u_decode`` lane 0 ``val_onehot_a``  294.3 / 341.3  44.3 / 50.9
 database as the final stage does, with the committed SDC in OpenROAD, and again in a
 plain OpenSTA session with the kit's Liberty, the view netlist, the SPEF and the hand-off
 SDC, which must read with no warning. The worst setup and hold slack, overall, from the
-inputs and to the outputs, must agree within 0.05 ps with the same start and end points.
+inputs and to the outputs, must agree within 0.05 ps with the same start and end points,
+and so must the worst setup and hold slack through every signal port, so that a wrong
+budget on a port that sets no worst figure fails too. A port that one session leaves
+unconstrained must be unconstrained in the other.
 The netlist's tap, fill and decap cells have no Liberty, so the plain session declares
 them as empty modules.
+
+Each corner has two Liberty models. OpenSTA's ``write_timing_model`` keeps only the
+latest register path to each output in its clock-to-output tables, so a chip hold check
+that read that model alone would take every output as late as its slowest path (up to
+35 ps too late at SS, see below). ``flow/views.tcl`` therefore times, in the session that
+writes the late model, the earliest and the latest arrival at every output by launching
+clock and output edge, and ``scripts/early_model.py`` writes the early model: a copy in
+which each clock-to-output delay table is moved by the difference of the two (3.6 to
+38.3 ps on the frozen bank of run F1, the largest at ``cmd_ready``). Both paths end in the
+output's own port buffer, so the difference is applied at every load alike. Constraint
+arcs, transition tables and the clock tree arcs are the late model's. A chip timing run
+reads the late model with ``read_liberty -max`` and the early one with
+``read_liberty -min`` for the same corner.
+
+Both models are written with a 20 ps transition on every input, the clocks included.
+Their tables have no input transition axis: setup and hold are single values and
+clock-to-output tables follow the output load only, so the transition at the clock
+ports is built into every value. Without it the clock ports would switch in zero time
+and every clock-to-output delay would come out 5 to 9 ps early. The column "flat at
+0 ps" of ``make compare-model``'s table shows how much the bank's timing moves between
+a 20 ps and an ideal edge (up to 6 ps).
 
 Each Liberty model declares the bank's supplies as ``pg_pin`` groups, ``VDD`` as primary
 power and ``VSS`` as primary ground, with a ``voltage_map`` at the corner's voltage taken
@@ -93,18 +120,21 @@ of the netlist, the DEF, the LEF and each Liberty model (names and directions), 
 LEF's size and pin shapes against the DEF (layer and centre of every shape, supplies
 included), and checks that the three models are three corners: every clock-to-output
 table must order FF below TT below SS at every load, with the median at FF at least 10%
-below SS. What was checked on the views of runs R7 and E1 is listed below, and nothing
+below SS. Each early model must equal its late model in every pin, arc and table except
+the clock-to-output delays, which must lie at or below the late ones by one amount at
+every load. What was checked on the views of runs R7 and E1 is listed below, and nothing
 else was.
 
 =============  ===================================================================
 view           evidence
 =============  ===================================================================
-Liberty        ``scripts/check_views.py`` passes on both banks: 1,259 ports,
-               1,246 clock-to-output tables ordered by corner. Median
-               clock-to-output 600.2, 460.3 and 380.1 ps at SS, TT and FF (R7).
-               Every model gives ``VDD`` and ``VSS`` as supply pins, which the
-               check requires (run F1's views with the supply pins written). The
-               values are compared with flat timing below
+Liberty        ``scripts/check_views.py`` passes on both banks' views of run V1:
+               1,259 ports, 1,246 clock-to-output tables ordered by corner,
+               median clock-to-output 606.0, 465.5 and 384.5 ps at SS, TT and FF
+               (frozen bank), each early model equal to its late model but for
+               its 1,246 clock-to-output tables, all of them earlier. Every model
+               gives ``VDD`` and ``VSS`` as supply pins, which the check
+               requires. The values are compared with flat timing below
 abstract LEF   the same check: pins, layers and centres equal the DEF's, size
                523.80 x 104.76 µm. Obstructions and antenna data were not checked
 GDS            sign-off's DRC and LVS ran on it and pass
@@ -121,37 +151,48 @@ SDC            sign-off's sdc, constrained and exceptions checks pass on the
 Liberty models against flat timing
 ----------------------------------
 
-``make compare-model`` times every port group twice in plain OpenSTA, once on the
-Liberty model in a wrapper and once flat on the netlist and SPEF, with a 20 ps input
-transition on every input (clocks included), 10 fF on every output, propagated clocks
-and no derate or uncertainty (``scripts/compare_model.py``). The table gives the model
-minus flat timing on the frozen bank of run F1, in ps. A negative clock-to-output
-difference and a positive minimum clock-to-output difference are both optimistic.
+``make compare-model`` (and ``make eco-compare-model``) times every port group and every
+port twice in plain OpenSTA, once on the late and early models in a wrapper
+(``read_liberty -max`` and ``-min``) and once flat on the netlist and SPEF, with a 20 ps
+input transition on every input (clocks included), 10 fF on every output, propagated
+clocks and no derate or uncertainty (``scripts/compare_model.py``). It fails where any
+group or port is more than 5 ps optimistic in the models. That bound is this project's,
+not a limit of the specification: it is about the margin by which hold inside a block
+has been seen to read worse in flat chip timing than in the block alone. The table
+gives the models minus flat timing over every group and port, in ps, from run V1 (the
+views of run F1's databases written again with the early models,
+``runs/v1_early_models.rst``). A
+negative maximum clock-to-output difference and a positive minimum clock-to-output
+difference are optimistic.
 
-=====================================  ============  ============
-port group and quantity                SS            FF
-=====================================  ============  ============
-command and fill, setup and hold       -0.2 to +0.1  -0.5 to +1.2
-APB inputs, setup and hold             -0.2 to +0.2  -0.9 to +0.9
-response and ``cmd_ready``, max        -9.3 to -6.4  -7.9 to -5.0
-response and ``cmd_ready``, min        +18.4 to      +9.8 to
-                                       +29.3         +15.1
-APB outputs, max                       -7.4 to -6.2  -6.0 to -5.0
-APB outputs, min                       +0.3 to +4.2  -2.5 to -0.4
-=====================================  ============  ============
+=====================================  ============  ============  ============  ============
+port group and quantity                frozen, SS    frozen, FF    ECO'd, SS     ECO'd, FF
+=====================================  ============  ============  ============  ============
+command and fill, setup and hold       0.0           0.0           0.0           0.0
+APB inputs, setup and hold             0.0           0.0           0.0           0.0
+response and ``cmd_ready``, max        -3.5 to -0.5  -4.4 to -0.4  -3.4 to -0.5  -4.4 to -0.4
+response and ``cmd_ready``, min        -3.2 to -0.4  -4.5 to -0.4  -3.2 to -0.4  -4.6 to -0.4
+APB outputs, max                       -1.6 to -0.4  -1.4 to -0.4  -1.6 to -0.4  -1.4 to -0.4
+APB outputs, min                       -1.6 to -0.4  -1.6 to -0.4  -1.5 to -0.4  -1.6 to -0.4
+=====================================  ============  ============  ============  ============
 
-The largest difference is the minimum clock-to-output of ``cmd_ready``, 29.3 ps later
-in the model than flat at SS and 15.1 ps at FF. OpenSTA's ``write_timing_model`` keeps
-only the latest arrival in each clock-to-output table, while flat timing gives the
-register's clock an early latency some 24 ps below the late one at SS (the kit's
-Liberty gives pin capacitance as a range) and a faster data edge. Chip hold checks on
-paths from the bank's outputs must therefore keep 30 ps of margin at SS and 15 ps at FF,
-or be timed flat. The maximum clock-to-output is 5 to 9 ps early in the model. About
-4 to 6 ps of that is the clock slew, because the model is written with an ideal edge at
-``clk`` and ``pclk``, and the rest is the 10 fF load, which the model takes as a lumped
-capacitance and flat timing places behind the port's wire. The ECO'd bank gives the same
-picture within 0.2 ps (largest difference +29.1 ps at SS). Only one transition and one
-load were compared, and TT, the scan ports, the resets and the shift mode were not.
+Setup and hold of the inputs agree within 0.05 ps. Every clock-to-output delay is 0.4 to
+4.6 ps earlier in the models than flat: optimistic for the chip's setup checks by at
+most 4.4 ps (``rsp_data[511]`` at FF, 3.5 ps at ``cmd_ready`` at SS), and pessimistic for
+its hold checks. The cause is the wire between each port buffer and its pin.
+``write_timing_model`` gives that wire's capacitance as the output pin's capacitance
+(2.8 fF at ``cmd_ready``, 6.6 fF at ``rsp_data[511]``), outside the load that indexes the
+clock-to-output table, and a chip timing run does not add an output pin's own
+capacitance to the net it drives. At ``cmd_ready`` the late table read at 12.8 fF in
+place of 10 fF gives 3.8 ps more, close to the 3.5 ps seen. A lumped correction of that
+kind was not put in: at ``rsp_data[511]`` it would add 8.8 ps where flat timing shows
+3.2, because the far part of a long wire is shielded by its resistance.
+
+Before the early models, with the late model read for both minimum and maximum delays,
+the same comparison on the same databases failed the bound at 1,163 groups and ports:
+the minimum clock-to-output was up to 35.2 ps optimistic at SS (``cmd_ready``) and
+19.5 ps at FF. Only one transition and one load were compared, and TT, the scan ports,
+the resets and the shift mode were not.
 
 Pins
 ====

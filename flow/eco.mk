@@ -62,7 +62,7 @@ eco-views: $(addprefix $(B)/eco/views/,$(VIEW_LIBS)) $(B)/eco/6_final.gds
 	$(call gather_views,$(B)/eco)
 
 $(B)/hash/eco_views.sha: $(B)/eco/6_final.spef FORCE
-	$(call hash,$< $(B)/eco/6_final.odb flow/views.tcl scripts/liberty_supplies.py $(ECO_SETTINGS))
+	$(call hash,$< $(B)/eco/6_final.odb flow/views.tcl scripts/early_model.py scripts/liberty_supplies.py $(ECO_SETTINGS))
 
 $(B)/eco/views/$(DESIGN)_%.lib: $(B)/hash/eco_views.sha
 	BUILD_DIR=$(B)/eco CORNER=$* $(OPENROAD) -log $(B)/logs/eco_views_$*.log flow/views.tcl

@@ -11,6 +11,8 @@ from pathlib import Path
 
 DESIGN = "lopburi_bank"
 TOLERANCE_PS = 0.05
+# Supply ports are in the database but not in the view netlist without supplies, and carry no timing.
+SUPPLY_PORTS = {"VDD", "VSS"}
 TIME_LIMIT_S = 3600
 
 FIGURES_TCL = """
@@ -30,6 +32,11 @@ figure input_setup max -from [all_inputs -no_clocks]
 figure input_hold min -from [all_inputs -no_clocks]
 figure output_setup max -to [all_outputs]
 figure output_hold min -to [all_outputs]
+# The worst setup and hold slack through every port: from an input, the worst path that starts there, and to an
+# output, the worst path that ends there. One wrong budget shows here even where it sets no worst figure.
+foreach port [get_ports *] {
+  puts [format "port %s %s %s" [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+}
 """
 
 # Timing as the final stage has it: openroad, the committed SDC and the sign-off tool's at_mean_arrival
@@ -108,6 +115,56 @@ def figures(output, log):
     return found
 
 
+def slack_value(text):
+    """A port slack as OpenSTA prints it: a number in ps, or INF where no path is constrained."""
+    if text in ("INF", "inf", "1e+30", "1.0e+30"):
+        return None
+    value = float(text)
+    return None if abs(value) >= 1e29 else value
+
+
+def port_slacks(output, log):
+    found = {}
+    for line in output.splitlines():
+        if not line.startswith("port "):
+            continue
+        words = line.split()
+        if len(words) != 4:
+            sys.exit(f"FAIL unparsed line in {log}: {line}")
+        try:
+            found[words[1].replace("\\", "")] = (slack_value(words[2]), slack_value(words[3]))
+        except ValueError:
+            sys.exit(f"FAIL unparsed slack in {log}: {line}")
+    if not found:
+        sys.exit(f"FAIL no port slack in {log}")
+    return found
+
+
+def compare_ports(signoff, handoff):
+    """Failures, and the number of compared slacks with their largest difference and where it is."""
+    failures = []
+    signoff = {name: slacks for name, slacks in signoff.items() if name not in SUPPLY_PORTS}
+    handoff = {name: slacks for name, slacks in handoff.items() if name not in SUPPLY_PORTS}
+    for name in sorted(set(signoff) ^ set(handoff)):
+        failures.append(f"port {name}: slack only from {'openroad' if name in signoff else 'OpenSTA'}")
+    compared = 0
+    largest = (0.0, "none")
+    for name in sorted(set(signoff) & set(handoff)):
+        for side, first, second in zip(("setup", "hold"), signoff[name], handoff[name]):
+            if (first is None) != (second is None):
+                failures.append(f"port {name} {side}: committed {first}, hand-off {second} (one is unconstrained)")
+                continue
+            if first is None:
+                continue
+            compared += 1
+            difference = abs(first - second)
+            if difference > largest[0]:
+                largest = (difference, f"{name} {side}")
+            if difference > TOLERANCE_PS:
+                failures.append(f"port {name} {side}: committed {first:.4f}, hand-off {second:.4f}")
+    return failures, compared, largest
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build_dir", type=Path)
@@ -152,6 +209,22 @@ def main():
         if abs(slack_a - slack_b) > TOLERANCE_PS or (start_a, end_a) != (start_b, end_b):
             failures.append(f"{name}: committed {slack_a:.4f} {start_a} -> {end_a}, "
                             f"hand-off {slack_b:.4f} {start_b} -> {end_b}")
+    signoff_ports = port_slacks(signoff_output, f"{prefix}_signoff.log")
+    handoff_ports = port_slacks(handoff_output, f"{prefix}_handoff.log")
+    port_failures, compared, largest = compare_ports(signoff_ports, handoff_ports)
+    unconstrained = {}
+    for name, slacks in signoff_ports.items():
+        for side, slack in zip(("setup", "hold"), slacks):
+            if name not in SUPPLY_PORTS and slack is None:
+                key = re.sub(r"\[\d+\]$", "", name) + " " + side
+                unconstrained[key] = unconstrained.get(key, 0) + 1
+    listed = ", ".join(f"{key} ({count})" if count > 1 else key for key, count in sorted(unconstrained.items()))
+    print(f"port slacks: {compared} setup and hold slacks of {len(signoff_ports) - len(SUPPLY_PORTS)} signal ports "
+          f"compared, largest difference {largest[0]:.4f} ps ({largest[1]}); unconstrained in the committed timing "
+          f"and left out (ports): {listed or 'none'}")
+    failures += port_failures[:20]
+    if len(port_failures) > 20:
+        failures.append(f"{len(port_failures) - 20} more port slack differences not printed")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:

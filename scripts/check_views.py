@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of lopburi_bank (abstract LEF, Liberty models) against the routed DEF and netlist."""
+"""Hand-off views of lopburi_bank (abstract LEF, late and early Liberty models) against the routed DEF and netlist."""
 
 import re
 import statistics
@@ -752,6 +752,64 @@ def check_arcs(corner, pins):
     return data_inputs, unconstrained
 
 
+def compare_early(corner, late, early):
+    """The early model of a corner against its late model: the same library apart from the clock-to-output delay
+    tables, which are at or below the late ones by one amount at every load. Returns the tables and the number
+    that are earlier."""
+    late_name, late_conditions, late_pins, late_supplies = late
+    early_name, early_conditions, early_pins, early_supplies = early
+    if early_name != f"{DESIGN}_{corner}_early":
+        fail(f"{DESIGN}_{corner}_early.lib holds library {early_name}")
+    if early_conditions != late_conditions:
+        fail(f"{corner}: early model conditions {early_conditions} are not the late model's {late_conditions}")
+    if early_supplies != late_supplies:
+        fail(f"{corner}: early model supplies are not the late model's")
+    messages = []
+    tables = earlier = 0
+    for name in sorted(set(late_pins) & set(early_pins), key=bit_order):
+        late_pin, early_pin = late_pins[name], early_pins[name]
+        if (late_pin["direction"], late_pin["clock"], late_pin["related"]) != \
+                (early_pin["direction"], early_pin["clock"], early_pin["related"]):
+            messages.append(f"{corner}: pin {name} differs in direction, clock or supplies between the models")
+            continue
+        late_arcs = {(arc["related"], arc["type"]): arc["tables"] for arc in late_pin["arcs"]}
+        early_arcs = {(arc["related"], arc["type"]): arc["tables"] for arc in early_pin["arcs"]}
+        if len(late_arcs) != len(late_pin["arcs"]) or len(early_arcs) != len(early_pin["arcs"]):
+            raise CannotCheck(f"{corner}: pin {name} has two arcs of one type from one pin")
+        if set(late_arcs) != set(early_arcs):
+            messages.append(f"{corner}: pin {name} has arcs {sorted(late_arcs)} late but {sorted(early_arcs)} early")
+            continue
+        for key, late_tables in late_arcs.items():
+            early_tables = early_arcs[key]
+            if set(late_tables) != set(early_tables):
+                messages.append(f"{corner}: pin {name} arc {' '.join(key)} has other tables early")
+                continue
+            for kind, (index, values) in late_tables.items():
+                early_index, early_values = early_tables[kind]
+                if early_index != index or len(early_values) != len(values):
+                    messages.append(f"{corner}: pin {name} {kind} from {key[0]} has other indices early")
+                    continue
+                if key[1] not in CLOCK_TO_OUTPUT or kind not in ("cell_rise", "cell_fall"):
+                    if any(abs(a - b) > 1e-3 for a, b in zip(values, early_values)):
+                        messages.append(f"{corner}: pin {name} {key[1]} {kind} from {key[0]} differs between the "
+                                        "models, which differ only in clock-to-output delay")
+                    continue
+                tables += 1
+                offsets = [b - a for a, b in zip(values, early_values)]
+                if max(offsets) > 1e-3:
+                    messages.append(f"{corner}: early {kind} of {name} from {key[0]} is {max(offsets):.3f} ps later "
+                                    "than the late model's")
+                elif max(offsets) - min(offsets) > 0.01:
+                    messages.append(f"{corner}: early {kind} of {name} from {key[0]} is moved by "
+                                    f"{min(offsets):.3f} to {max(offsets):.3f} ps, not by one amount")
+                elif offsets[0] < -1e-3:
+                    earlier += 1
+    fail_each(messages, "early model mismatches")
+    if not tables:
+        raise CannotCheck(f"{DESIGN}_{corner}_early.lib has no clock-to-output table")
+    return tables, earlier
+
+
 # Main
 
 def main():
@@ -763,6 +821,7 @@ def main():
     try:
         lef_path = need_file(views / f"{DESIGN}.lef")
         liberty_paths = {corner: need_file(views / f"{DESIGN}_{corner}.lib") for corner in CORNERS}
+        early_paths = {corner: need_file(views / f"{DESIGN}_{corner}_early.lib") for corner in CORNERS}
         def_path = need_file(Path(sys.argv[2]))
         netlist_path = need_file(Path(sys.argv[3]))
 
@@ -770,6 +829,7 @@ def main():
         width, height, def_pins = def_view(def_path)
         size, lef_pins = lef_view(lef_path)
         libraries = {corner: liberty_view(path) for corner, path in liberty_paths.items()}
+        early_libraries = {corner: liberty_view(path) for corner, path in early_paths.items()}
 
         # Port sets
         check_supplies(lef_pins, def_pins)
@@ -782,10 +842,14 @@ def main():
         for corner in CORNERS:
             port_views[f"{corner} Liberty"] = {name: lower_direction(pin["direction"])
                                                for name, pin in libraries[corner][2].items()}
+            port_views[f"{corner} early Liberty"] = {name: lower_direction(pin["direction"])
+                                                     for name, pin in early_libraries[corner][2].items()}
         compare_ports(netlist, port_views)
         for corner in CORNERS:
             name, conditions, pins, supplies = libraries[corner]
             check_liberty_supplies(corner, conditions, pins, supplies)
+            name, conditions, pins, supplies = early_libraries[corner]
+            check_liberty_supplies(f"{corner} early", conditions, pins, supplies)
 
         # Geometry
         compare_geometry(size, width, height, lef_pins, def_pins)
@@ -793,6 +857,7 @@ def main():
         # Corners and arcs
         compared, medians = compare_corners(libraries)
         constraint_counts = {corner: check_arcs(corner, libraries[corner][2]) for corner in CORNERS}
+        early_counts = {corner: compare_early(corner, libraries[corner], early_libraries[corner]) for corner in CORNERS}
     except CannotCheck as problem:
         print(f"FAIL cannot check: {problem}")
         return 2
@@ -834,10 +899,14 @@ def main():
         print(f"  {corner} supplies: " + ", ".join(
             f"{name} {supplies['pg_pins'].get(name, ('no pg_pin',))[0]} at {supplies['voltage_map'].get(name, '?')} V"
             for name in LIBERTY_SUPPLIES))
+    print("early models: " + ", ".join(f"{corner} {early_counts[corner][1]} of {early_counts[corner][0]} "
+                                       "clock-to-output tables earlier than the late model" for corner in CORNERS)
+          + "; every other table equal")
     unconstrained = constraint_counts[CORNERS[-1]][1]
     if unconstrained:
         print(f"inputs without a constraint arc at {CORNERS[-1]}: {compress(unconstrained)}")
-    print("not checked: Liberty values against flat timing (scripts/compare_model.py compares them apart), "
+    print("not checked: Liberty values against flat timing (scripts/compare_model.py compares them apart, the "
+          "early models' offsets included), "
           "the scan mode (the models hold the functional mode), pin capacitance, power and leakage, LEF OBS and "
           "antenna data, DEF sections other than DIEAREA and PINS, the netlist beyond its port list")
     print(f"time: {time.time() - start:.1f} s")

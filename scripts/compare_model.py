@@ -26,6 +26,10 @@ QUANTITY_NAMES = {"setup": "setup", "hold": "hold", "output_max": "clock-to-outp
 # A larger setup, hold or maximum output delay in the model is pessimistic at the chip's level, a larger minimum
 # output delay optimistic.
 OPTIMISTIC_WHEN_LARGER = {"output_min"}
+# The largest optimistic difference, in ps, that a port group or a bit may have at the table's transition. It is
+# this project's bound for its hand-off models, not a limit of the specification: about the 4 to 6 ps by which
+# hold inside a block has been seen to read worse in flat chip timing than in the block alone.
+OPTIMISM_BOUND = 5.0
 REPOSITORY = Path(__file__).resolve().parent.parent
 
 
@@ -70,7 +74,9 @@ def session(side, corner, arguments, work, earlier=None):
     output = (earlier or work) / f"{side}_{corner}.tsv"
     environment = {"SIDE": side, "CORNER": corner, "TRANSITIONS": " ".join(arguments.transitions),
                    "OUTPUT": str(output), "BUILD_DIR": str(arguments.bank),
-                   "MODEL": str(arguments.views / f"{DESIGN}_{corner}.lib"), "WRAPPER": str(work / "wrapper.v")}
+                   "MODEL": str(arguments.views / f"{DESIGN}_{corner}.lib"),
+                   "MODEL_EARLY": str(arguments.views / f"{DESIGN}_{corner}_early.lib"),
+                   "WRAPPER": str(work / "wrapper.v")}
     start = time.time()
     returncode = 0
     if earlier is None:
@@ -126,6 +132,21 @@ def consistent(values, transition, side, corner):
             if (worst is None) != (not bits) or (bits and abs(aggregate(quantity, bits.values()) - worst) > 0.01):
                 raise SystemExit(f"compare_model: {side} at {corner}: the worst {quantity} of {group}'s bits is not "
                                  "the group's")
+
+
+def optimistic_beyond(corner, model, flat, transition, bound):
+    """Every port group and bit whose model value is optimistic against flat timing by more than the bound."""
+    found = []
+    for key, model_value in model.items():
+        if key[0] != transition or key not in flat:
+            continue
+        difference = model_value - flat[key]
+        optimistic = (difference > 0) == (key[3] in OPTIMISTIC_WHEN_LARGER)
+        if optimistic and abs(difference) > bound:
+            found.append((abs(difference), f"{corner}: {QUANTITY_NAMES[key[3]]} of {key[4] if key[4] != '*' else key[2]}"
+                          f" on {key[1]} is {difference:+.1f} ps optimistic in the model (model {model_value:.1f}, "
+                          f"flat {flat[key]:.1f})"))
+    return [text for size, text in sorted(found, reverse=True)]
 
 
 def number(value):
@@ -185,7 +206,7 @@ def main():
     if arguments.flat_from:
         arguments.flat_from = arguments.flat_from.resolve()
     for path in [arguments.bank / "6_final.v", arguments.bank / "6_final.spef"] + \
-            [arguments.views / f"{DESIGN}_{corner}.lib" for corner in arguments.corners]:
+            [arguments.views / f"{DESIGN}_{corner}{kind}.lib" for corner in arguments.corners for kind in ("", "_early")]:
         if not path.is_file():
             raise SystemExit(f"compare_model: missing file {path}")
     arguments.work.mkdir(parents=True, exist_ok=True)
@@ -195,6 +216,7 @@ def main():
     report = [f"bank {arguments.bank}, models {arguments.views}, {ports} port declarations"]
     missing = []
     untimed = []
+    beyond = []
     for corner in arguments.corners:
         with ThreadPoolExecutor(max_workers=2) as pool:
             model_job = pool.submit(session, "model", corner, arguments, arguments.work)
@@ -202,6 +224,7 @@ def main():
             model, model_seconds, _ = model_job.result()
             flat, flat_seconds, black_boxes = flat_job.result()
         lines, rows = table(corner, model, flat, arguments.transitions)
+        beyond += optimistic_beyond(corner, model, flat, arguments.transitions[0], OPTIMISM_BOUND)
         # A group that neither side times on its own clock is reported, one that only one side times fails.
         for group, home in HOME_CLOCK.items():
             for quantity in ("setup", "hold") if group in INPUT_GROUPS else ("output_max", "output_min"):
@@ -222,11 +245,16 @@ def main():
                       f"of the flat netlist: {', '.join(sorted(black_boxes)) or 'none'}")
     report += [f"not timed: {line}" for line in untimed]
     report += [f"FAIL {line}" for line in missing]
+    report += [f"FAIL {line}" for line in beyond[:20]]
+    if len(beyond) > 20:
+        report.append(f"FAIL {len(beyond) - 20} more groups or bits optimistic beyond {OPTIMISM_BOUND} ps")
+    report.append(f"bound: no group or bit may be more than {OPTIMISM_BOUND} ps optimistic at "
+                  f"{arguments.transitions[0]} ps; {len(beyond)} are")
     report.append(f"time: {time.time() - start:.0f} s")
     text = "\n".join(report) + "\n"
     (arguments.work / "comparison.txt").write_text(text)
     print(text, end="")
-    return 1 if missing else 0
+    return 1 if missing or beyond else 0
 
 
 if __name__ == "__main__":

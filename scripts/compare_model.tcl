@@ -1,4 +1,5 @@
-# Port timing of lopburi_bank, one side and one corner a session: the Liberty model in a wrapper, or the flat netlist
+# Port timing of lopburi_bank, one side and one corner a session: the Liberty models in a wrapper, or the flat
+# netlist
 source flow/settings.tcl
 source flow/late_settings.tcl
 source flow/route_settings.tcl
@@ -16,7 +17,9 @@ set transitions $::env(TRANSITIONS)
 set output $::env(OUTPUT)
 
 if {$side eq "model"} {
-  read_liberty $::env(MODEL)
+  # The late model gives the maximum delays and the early model the minimum ones, as a chip timing run reads them.
+  read_liberty -max $::env(MODEL)
+  read_liberty -min $::env(MODEL_EARLY)
   read_verilog $::env(WRAPPER)
   link_design ${design}_wrapper
 } elseif {$side eq "flat"} {
