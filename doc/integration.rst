@@ -82,6 +82,17 @@ unconstrained must be unconstrained in the other.
 The netlist's tap, fill and decap cells have no Liberty, so the plain session declares
 them as empty modules.
 
+In the shift mode OpenSTA, in the flow and in the plain session alike, passes no clock
+edge through a clock gate whose test enable is held at 1, so the registers behind the
+gates have no clock there. The port comparison shows it: in the shift mode the scan
+ports of chains 1 to 23 (on ``clk``) carry no timed path in either session, and only
+chain 0 (on ``pclk``), the resets and the APB ports do. A probe on the frozen bank of
+run F1 found ``scan_in[1]``'s path to ``u_request.u_plru.g_set[46].bits[5]_reg/SI``
+unconstrained for that reason. Sign-off times these registers, and its shift-mode
+timing passes on both banks. A chip timing run in OpenSTA would leave the bank's shift
+paths behind the gates untimed, so the shift mode of the bank is covered by the bank's
+own sign-off, not by the hand-off SDC in OpenSTA.
+
 Each corner has two Liberty models. OpenSTA's ``write_timing_model`` keeps only the
 latest register path to each output in its clock-to-output tables, so a chip hold check
 that read that model alone would take every output as late as its slowest path (up to
