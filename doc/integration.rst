@@ -85,8 +85,9 @@ them as empty modules.
 In the shift mode OpenSTA, in the flow and in the plain session alike, passes no clock
 edge through a clock gate whose test enable is held at 1, so the registers behind the
 gates have no clock there. The port comparison shows it: in the shift mode the scan
-ports of chains 1 to 23 (on ``clk``) carry no timed path in either session, and only
-chain 0 (on ``pclk``), the resets and the APB ports do. A probe on the frozen bank of
+ports of chains 1 to 23 (on ``clk``) carry no timed path in either session, while
+chain 0 (on ``pclk``), the resets, the APB ports and the handshakes ``cmd_valid``,
+``cmd_ready`` and ``rsp_valid`` do. A probe on the frozen bank of
 run F1 found ``scan_in[1]``'s path to ``u_request.u_plru.g_set[46].bits[5]_reg/SI``
 unconstrained for that reason. Sign-off times these registers, and its shift-mode
 timing passes on both banks. A chip timing run in OpenSTA would leave the bank's shift
