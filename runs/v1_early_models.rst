@@ -4,9 +4,9 @@ V1: early Liberty models and port slacks in the hand-off SDC check
 
 V1 wrote the hand-off views again from run F1's final databases of both banks (a copy
 of F1's build folder; F1's databases equal R7's and E1's), with the view scripts of the
-commit that adds the early models. No stage before the views ran again. It decided two
-changes to the views and their checks, which came after release 1.1's run had started
-and are therefore not part of release 1.1.
+commit that adds the early models. No stage before the views ran again. It decided the
+changes to the views and their checks below, which are part of release 1.1 (run F2 made
+the release from commit 79d8859, which holds them).
 
 What changed
 ------------
