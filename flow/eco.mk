@@ -65,6 +65,7 @@ $(B)/hash/eco_views.sha: $(B)/eco/6_final.spef FORCE
 	$(call hash,$< $(B)/eco/6_final.odb flow/views.tcl scripts/early_model.py scripts/liberty_supplies.py $(ECO_SETTINGS))
 
 $(B)/eco/views/$(DESIGN)_%.lib: $(B)/hash/eco_views.sha
+	@mkdir -p $(B)/eco/logs
 	BUILD_DIR=$(B)/eco CORNER=$* $(OPENROAD) -log $(B)/logs/eco_views_$*.log flow/views.tcl
 
 eco-compare-model: $(B)/eco/views/$(DESIGN)_SS.lib $(B)/eco/views/$(DESIGN)_FF.lib
