@@ -188,6 +188,10 @@ APB outputs, max                       -1.6 to -0.4  -1.4 to -0.4  -1.6 to -0.4 
 APB outputs, min                       -1.6 to -0.4  -1.6 to -0.4  -1.5 to -0.4  -1.6 to -0.4
 =====================================  ============  ============  ============  ============
 
+The release 1.1 runs gave the same table: ``scripts/compare_model.py`` on the frozen bank
+of run F2 and on the ECO'd bank of run F3 passed the bound with the same largest
+differences (``runs/f2_f3_release_1_1.rst``).
+
 Setup and hold of the inputs agree within 0.05 ps. Every clock-to-output delay is 0.4 to
 4.6 ps earlier in the models than flat: optimistic for the chip's setup checks by at
 most 4.4 ps (``rsp_data[511]`` at FF, 3.5 ps at ``cmd_ready`` at SS), and pessimistic for

@@ -57,6 +57,29 @@ F1    2026-12-21  1ee0bed          2      R7 and E1      +35.1     0        +1.9
                                           release runs
                                           (SIGNOFF
                                           PASS)
+V1    2026-12-22  F1's databases,  2      views of both  ..        ..       ..      ..        ..       ..          ..        ..
+                  79d8859                 banks again,
+                  (views)                 early models,
+                                          model
+                                          comparison
+F2    2026-12-22  1ee0bed          2      release        +35.1     0        +1.9    0         0        11,914      78,563    52.1
+                  (RTL), 79d8859          command from
+                  (flow)                  an empty
+                                          folder:
+                                          frozen bank
+                                          (SIGNOFF
+                                          PASS),
+                                          stopped at
+                                          the ECO'd
+                                          views
+F3    2026-12-22  F2's databases,  2      views, checks  +35.1     0        +1.9    0         0        11,914      78,563    52.1
+                  db4357f                 and both
+                                          release runs
+                                          (SIGNOFF
+                                          PASS; ECO'd
+                                          bank +17.3
+                                          setup, +2.6
+                                          hold)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -90,6 +113,12 @@ Records:
 * ``f1_fresh_clone_rebuild.rst`` (F1): release 1.0 rebuilt from synthesis on a fresh
   clone with the release bars, its times by stage, and the hand-off SDC and Liberty
   models of the later views checked on its databases.
+* ``v1_early_models.rst`` (V1): the views of F1's databases written again with an early
+  Liberty model for each corner and a 20 ps input transition, the models within 5 ps of
+  flat timing, and the hand-off SDC check extended to every port.
+* ``f2_f3_release_1_1.rst`` (F2, F3): release 1.1, built from synthesis in an empty
+  build folder (F2), which stopped at the ECO'd bank's views, and finished at the fixed
+  commit on F2's results (F3), with times by stage and the figures against R7 and E1.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

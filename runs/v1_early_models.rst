@@ -5,8 +5,10 @@ V1: early Liberty models and port slacks in the hand-off SDC check
 V1 wrote the hand-off views again from run F1's final databases of both banks (a copy
 of F1's build folder; F1's databases equal R7's and E1's), with the view scripts of the
 commit that adds the early models. No stage before the views ran again. It decided the
-changes to the views and their checks below, which are part of release 1.1 (run F2 made
-the release from commit 79d8859, which holds them).
+changes to the views and their checks below, which are part of release 1.1 (runs F2 and
+F3, ``runs/f2_f3_release_1_1.rst``). V1 ran in a build folder where the ECO'd bank's log
+folder was already there, so it did not show that the ECO view rule failed without it;
+F2 did, from an empty build folder.
 
 What changed
 ------------
@@ -71,19 +73,21 @@ Seen to fail
 ==========================================  ==============================================
 bad input                                   result
 ==========================================  ==============================================
-FF early model with one ``cmd_ready``       ``FAIL FF: early cell_rise of cmd_ready from
-table value 400 ps later                    clk is 377.247 ps later than the late model's``
-TT early model removed                      ``FAIL cannot check: missing file
-                                            .../lopburi_bank_TT_early.lib``
-arrivals without ``cmd_ready``'s earliest   ``early_model: FAIL line 324: no earliest
-fall from ``clk``                           arrival for cmd_ready fall from clk``
+FF early model with one ``cmd_ready``       FAIL FF: early cell_rise of cmd_ready from clk
+table value 400 ps later                    is 377.247 ps later than the late model's
+TT early model removed                      FAIL cannot check: missing file
+                                            .../lopburi_bank_TT_early.lib
+arrivals without ``cmd_ready``'s earliest   early_model: FAIL line 324: no earliest
+fall from ``clk``                           arrival for cmd_ready fall from clk
 the late models read for minimum delays     the bound failed at 1,163 groups and ports,
 too (the views before this change)          largest +35.2 ps at ``cmd_ready`` (SS), +19.5
                                             ps (FF)
-func SS hand-off SDC with ``scan_in[12]``   every worst figure agreed, and ``FAIL port
+func SS hand-off SDC with ``scan_in[12]``   every worst figure agreed, and FAIL port
 alone given 10 ps more input budget         scan_in[12] setup: committed 206.0855,
-                                            hand-off 196.0851``
+                                            hand-off 196.0851
 ==========================================  ==============================================
+
+The results are the lines the checks printed.
 
 The last case is the weakness that F1's record listed: a wrong budget on a port that
 sets no worst figure was not seen by the check before.

@@ -20,24 +20,38 @@ bands outside the die are the port groups: command and fill on the north edge, t
 response on the south edge, and APB, scan, clocks and resets on the west edge. The routed
 layers are drawn in `runs/r6_routed.png`.
 
-**Release 1.0 is commit 45cade3 (tag `v1.0`).** The frozen bank (run R7) and the ECO'd
-bank after the late kit update (run E1) are signed off. `make signoff SIGNOFF_FLAGS=--release`
-ran the flow's checks and both whole sign-off runs with the release bars, and each ended
-in SIGNOFF PASS: 29 checks on `signoff/lopburi_bank.toml` and 30 on
-`signoff/lopburi_bank-eco.toml`, with `signoff/pending` and `tb/pending` empty
-(runs/r7_update_margin.rst and runs/e1_late_update_eco.rst). The sign-off inputs of the
-release runs are those of commit 3e080be. The commits after it up to 45cade3 change
-documents only. Run F1 repeated the release run on a fresh clone of 8a8c52d with an
-empty build folder: every stage ran from synthesis in 5 hours 5 minutes, both whole
-sign-off runs ended in SIGNOFF PASS, and every figure equalled R7's and E1's
-(runs/f1_fresh_clone_rebuild.rst).
+**Release 1.1 (tag `v1.1`).** Its sign-off inputs are those of commit db4357f, and the
+commits after it up to the tag change documents only. Runs F2 and F3 made it
+(runs/f2_f3_release_1_1.rst). F2, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+of 79d8859 with an empty build folder and the locked limits beside the checkout, built
+every stage from synthesis in 3 hours 52 minutes, up to both banks' final databases and
+the frozen bank's views, whose checks passed, and its whole sign-off run ended in
+SIGNOFF PASS. It stopped at the ECO'd bank's views, whose log folder nothing had made in
+an empty build folder; db4357f makes it. F3 ran the release command at db4357f on F2's
+results, which the content hashes kept, its frozen and ECO halves side by side in
+F2's build folder and a copy of it: the views of both banks and their checks passed, and both
+whole sign-off runs ended in SIGNOFF PASS, 29 checks on
+`signoff/lopburi_bank.toml` (lock 2 of 2, record 20 of 20) and 30 on
+`signoff/lopburi_bank-eco.toml` (frozen 9 of 9, record 20 of 20), with `signoff/pending`
+and `tb/pending` empty. Every sign-off figure of both banks equals R7's and E1's. No run
+of db4357f from an empty build folder has been made yet (see Open items).
 
-Since release 1.0 the views hold a hand-off SDC for each mode and corner in plain SDC,
-checked against the committed constraints' timing, and Liberty models with `VDD` and
-`VSS` as supply pins, compared with flat timing (`doc/integration.rst`, section Views).
-These views were made and checked by `make views` and `make eco-views` on F1's
-databases. No whole release run from a fresh clone has yet been made of a commit that
-holds them.
+What changed from release 1.0: nothing in the RTL (1ee0bed), the constraints or the flow
+from synthesis through the ECO, so the databases are release 1.0's. The views gained a
+hand-off SDC for each mode and corner in plain SDC, checked port by port against the
+committed constraints' timing in a plain OpenSTA session. Each corner has a late and an
+early Liberty model with `VDD` and `VSS` as supply pins, written with a 20 ps input
+transition, and `make compare-model` compares them with flat timing within a 5 ps bound
+(`doc/integration.rst`, sections Views and Liberty models against flat timing; runs F1
+and V1). The models follow a content hash, the README's picture shows the floorplan,
+`make ci` prints the steps that passed, and the specification and this README say which
+cell count each uses.
+
+Release 1.0 is commit 45cade3 (tag `v1.0`): the frozen bank (run R7) and the ECO'd bank
+after the late kit update (run E1), signed off by `make signoff SIGNOFF_FLAGS=--release`
+at commit 3e080be (runs/r7_update_margin.rst and runs/e1_late_update_eco.rst). Run F1
+rebuilt it from a fresh clone of 8a8c52d with the same figures
+(runs/f1_fresh_clone_rebuild.rst).
 
 The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
@@ -47,9 +61,10 @@ failing test, cited in its commit message.
 ## Targets and results
 
 Slack and electrical figures are sign-off's. The ECO'd bank is timed with the late
-update's extraction rules (M1 to M7 capacitance x1.1).
+update's extraction rules (M1 to M7 capacitance x1.1). Every figure is from run F3 (commit
+db4357f, on F2's databases), whose frozen bank equals R7 and whose ECO'd bank equals E1.
 
-| target | limit | frozen bank (R7) | ECO'd bank (E1) |
+| target | limit | frozen bank (F3, db4357f) | ECO'd bank (F3, db4357f) |
 |---|---|---|---|
 | core clock, setup at SS with OCV | 0.909 ns, slack >= 0 | +35.1 ps (PRE, `pre_q_n1_inverse[3]` of lane 0) | +17.3 ps (DEC, `dec_q_candidate[12]` of lane 0, from the erasure map's view register) |
 | hold at FF, TT and SS | slack >= 0 | +1.9, +11.2, +18.0 ps | +2.6, +12.2, +19.0 ps |
@@ -65,8 +80,8 @@ update's extraction rules (M1 to M7 capacitance x1.1).
 | starting utilisation | 48% | 47.94% at floorplan (own check), 50.6% placed, 52.1% routed | 52.1% |
 | static IR drop | 3% per rail | VDD 2.04% (14.3 mV, at the erasure map), VSS 1.46% (10.2 mV), at 154.2 mW | VDD 2.04% (14.3 mV), VSS 1.49% (10.4 mV), at 154.7 mW |
 | routing, DRC, LVS | clean | pass | pass |
-| size | about 50,000 cells, 22 macros | 67,783 standard cells synthesised, 69,252 placed, 78,563 after routing with the clock tree and 7,678 hold buffers, all without the 7,037 tap cells (sign-off's count; Yosys's statistics give 67,805 with the 22 macros), counted on run F1, which rebuilt R7 with the same figures | 78,563, none added |
-| clock tree latency | about 400 ps at SS (plan) | 492 ps mean (456 to 511) at SS, regions' means within 18 ps, own script (R6's tree) | same tree |
+| size | about 50,000 cells, 22 macros | 67,783 standard cells synthesised, 69,252 placed, 78,563 after routing with the clock tree and 7,678 hold buffers, all without the 7,037 tap cells (sign-off's count; Yosys's statistics give 67,805 with the 22 macros), counted on run F2's databases, which F3 signed off | 78,563, none added |
+| clock tree latency | about 400 ps at SS (plan) | 492 ps mean (456 to 511) at SS, regions' means within 18 ps, own script on F2's database (R6's tree, rebuilt from synthesis with the same figures) | same tree |
 | coverage | 90% of lines and branches | pass | pass |
 | mutants | 26 of 30 and 14 of 20 | both items pass | pass |
 | equivalence, structure, gate-level bench | pass | pass on the final netlist | pass |
@@ -81,8 +96,8 @@ which took 17.8 ps of it, and no banned cell was in use.
 |---|---|
 | `make ci` | the test command: model tests, four-state simulation, bench, coverage and mutants by sign-off, the flow through global placement with its floorplan and scan checks, and the early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
-| `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, Liberty for SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
-| `make compare-model` | the Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group (`eco-compare-model` for the ECO'd bank) |
+| `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, a late and an early Liberty model for each of SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
+| `make compare-model` | the late and early Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group and port, failing beyond 5 ps of optimism (`eco-compare-model` for the ECO'd bank) |
 | `make kit-update` | the late kit update, written to `build/lopburi_bank/kit_update/` from the installed kit |
 | `make eco` | the update's ECO on the frozen routed database, to `build/lopburi_bank/eco/` |
 | `make eco-views` | the same views of the ECO'd bank, in `build/lopburi_bank/eco/views/` |
@@ -96,7 +111,9 @@ minutes while the flow and the bench checks ran one after the other. With the tw
 by side, CI's last run passed in 1,029 s (17.2 minutes), and `.ci/run` in a fresh clone
 of release 1.0 with an empty `HOME` passed in 1,056 s (17.6 minutes), inside the 20
 minutes aimed at. `.ci/run` in a fresh clone of 9de3e3f with an empty `HOME` passed in
-1,026 s.
+1,026 s. In a fresh clone of 79d8859 (release 1.1's sign-off inputs) with an empty
+`HOME` it passed in 1,305 s (21.8 minutes), while run F2's synthesis and placement ran
+beside it on the same 15 cores; it was not timed alone at that commit.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
@@ -115,8 +132,10 @@ on a bad input:
 | `scripts/check_targets.tcl` (SLVT share at most 32%, start utilisation 48%) | the placed database given as the start: `FAIL start utilisation 50.33% is not 48.0% within 0.5`; two cells in five swapped to SLVT: `FAIL SLVT share 40.00% is over 32.0%`, exit 1 |
 | `scripts/scan_shift_sim` (every chain shifts at its length and parity, scan enable reaches every scan flop and gate, macros idle) | one chain link cut: `trace reaches an unconnected pin after 416 flops`; two flops swapped: `order departs from the report at flop 100`; an `SE` pin tied low and a macro enable on `scan_en`: three failures, exit 1 |
 | `flow/route_repair.tcl` (the repair on the routed database changes only flavour twins, and no clock tree cell) | a resizing repair in place of the swaps: `repair changed ... from INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_L, which is not its flavour twin`; a clock sub-tap swapped to RVT: `[ERROR FLW-0049] repair changed clock_subtap_124, a clock tree cell, from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R`, stage stopped |
-| `scripts/check_views.py` (hand-off views: ports and directions in netlist, DEF, LEF and Liberty, supply pins of the models, pin geometry, corners ordered FF < TT < SS) | the FF model replaced by the SS one: `FAIL lopburi_bank_FF.lib holds library lopburi_bank_SS` and 13 more lines; a LEF pin removed: `FAIL port rsp_data[3] of the netlist is not in the LEF`; `VDD` back as an input pin of the SS model: `FAIL SS: VDD is a plain input pin, not a pg_pin`, exit 1 |
-| `scripts/check_handoff_sdc.py` (a hand-off SDC reads in plain OpenSTA with no warning and gives the committed SDC's worst slacks, from the inputs and to the outputs) | `scan_in[1]` to `scan_in[23]` given 10 ps more input budget: `FAIL input_setup: committed 84.2997 ... hand-off 74.2992`; a port name that matches nothing: the warning fails it, exit 1 |
+| `scripts/check_views.py` (hand-off views: ports and directions in netlist, DEF, LEF and Liberty, supply pins of the models, pin geometry, corners ordered FF < TT < SS) | the FF model replaced by the SS one: `FAIL lopburi_bank_FF.lib holds library lopburi_bank_SS` and 13 more lines; a LEF pin removed: `FAIL port rsp_data[3] of the netlist is not in the LEF`; `VDD` back as an input pin of the SS model: `FAIL SS: VDD is a plain input pin, not a pg_pin`; an FF early model with one `cmd_ready` value 400 ps later: `FAIL FF: early cell_rise of cmd_ready from clk is 377.247 ps later than the late model's`; the TT early model removed: `FAIL cannot check: missing file`, exit 1 |
+| `scripts/check_handoff_sdc.py` (a hand-off SDC reads in plain OpenSTA with no warning and gives the committed SDC's worst slacks, overall, from the inputs, to the outputs and through every signal port) | `scan_in[1]` to `scan_in[23]` given 10 ps more input budget: `FAIL input_setup: committed 84.2997 ... hand-off 74.2992`; `scan_in[12]` alone given 10 ps more, which sets no worst figure: `FAIL port scan_in[12] setup: committed 206.0855, hand-off 196.0851`; a port name that matches nothing: the warning fails it, exit 1 |
+| `scripts/early_model.py` (the early model from the late one and the arrivals timed in the view session) | arrivals without `cmd_ready`'s earliest fall: `early_model: FAIL line 324: no earliest arrival for cmd_ready fall from clk` |
+| `scripts/compare_model.py` (models within 5 ps of flat timing, no group or port more optimistic) | the late models read for minimum delays too: the bound failed at 1,163 groups and ports, largest +35.2 ps at `cmd_ready` (SS) |
 | `flow/handoff_sdc.tcl` (stops on a command it can't translate) | an `unset_case_analysis` and a `-clock_fall` on a referenced delay in a changed copy of the constraints: FLW-0132 and FLW-0138 |
 | `scripts/layout_picture.tcl` (every macro and port belongs to a known unit or group) | a broken pattern for the map macro: FLW-0120; an unplaced cell (the floorplan database): FLW-0122 |
 | `scripts/kit_update.py --check-only` (updated rules and layer RC are the kit's with M1 to M7 capacitance x1.1) | M4 left unscaled in the rules, M5 left unscaled in the layer RC: both fail |
@@ -152,6 +171,10 @@ on a bad input:
 Nothing stands in `signoff/pending` or `tb/pending`. These are open or are weaknesses
 that the sign-off runs do not show:
 
+- Release 1.1 has not been built whole from an empty build folder at its own commit. F2
+  built every stage from synthesis at 79d8859 and stopped at the ECO'd bank's views;
+  db4357f mends that rule, and F3 made the views and both sign-off runs on F2's results,
+  its two halves side by side in two build folders (runs/f2_f3_release_1_1.rst).
 - The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
   registers within a region spread over 25 to 49 ps (R6's tree, unchanged in R7 and E1).
 - Hold at FF keeps only +1.9 ps at one scan input (`dq_symbol[23]` to `dq_symbol[31]` of
@@ -170,18 +193,19 @@ that the sign-off runs do not show:
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
 - The supply entry points are an assumed bump plan (doc/integration.rst, section Supply).
-- The Liberty models keep only the latest arrival in each clock-to-output table. Their
-  minimum clock-to-output is up to 29.3 ps later than flat timing at SS (15.1 ps at FF) on
-  `cmd_ready` and the response, which is optimistic for chip hold on those paths. Their
-  maximum is 5 to 9 ps early, mostly because they are written with an ideal clock edge.
-  An early model for each corner and a clock transition when writing were tried outside
-  the flow and brought the differences within 3.5 ps, but are not in the flow
-  (`doc/integration.rst`, section Liberty models against flat timing).
-- The hand-off SDC check compares only the worst path of each figure, so a wrong budget
-  on a port that is not the worst would pass it.
+- The Liberty models' clock-to-output delays are 0.4 to 4.6 ps earlier than flat timing
+  (optimistic for chip setup by at most 4.4 ps, at `rsp_data[511]` at FF), because the
+  wire from each port buffer to its pin is given as the pin's own capacitance, outside
+  the table's load. Only one input transition (20 ps) and one load (10 fF) were compared,
+  and TT, the scan ports, the resets and the shift mode were not (`doc/integration.rst`,
+  section Liberty models against flat timing).
+- In the shift mode, OpenSTA passes no clock edge through a clock gate whose test enable
+  is held at 1, so in a plain OpenSTA session, as in the flow's own, the scan paths of
+  chains 1 to 23 behind the gates are untimed. Sign-off times them and passes; a chip
+  timing run in OpenSTA with the hand-off SDC would not (`doc/integration.rst`, section
+  Views).
+- The plain OpenSTA session of the hand-off SDC check declares the tap, fill and decap
+  cells, which have no Liberty, as empty modules.
 - The layer RC that makes global route's estimate match extraction was found on R5
   (`scripts/rc_correlation.tcl`) but is not in the flow; R6's gap was small enough for the
   10 ps hold margin at all but one endpoint, which the RVT swaps then mended.
-- The views added after release 1.0 have not been through a whole `make signoff` from a
-  fresh clone. F1 ran that for release 1.0 (5 hours 5 minutes), and the new views were
-  made by `make views` and `make eco-views` on its databases.
