@@ -20,7 +20,7 @@ bands outside the die are the port groups: command and fill on the north edge, t
 response on the south edge, and APB, scan, clocks and resets on the west edge. The routed
 layers are drawn in `runs/r6_routed.png`.
 
-**Release 1.1 (tag `v1.1`).** Its sign-off inputs are those of commit db4357f, and the
+**Release 1.1 is commit 3842ded (tag `v1.1`).** Its sign-off inputs are those of commit db4357f, and the
 commits after it up to the tag change documents only. Runs F2 and F3 made it
 (runs/f2_f3_release_1_1.rst). F2, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
 of 79d8859 with an empty build folder and the locked limits beside the checkout, built
@@ -113,7 +113,10 @@ of release 1.0 with an empty `HOME` passed in 1,056 s (17.6 minutes), inside the
 minutes aimed at. `.ci/run` in a fresh clone of 9de3e3f with an empty `HOME` passed in
 1,026 s. In a fresh clone of 79d8859 (release 1.1's sign-off inputs) with an empty
 `HOME` it passed in 1,305 s (21.8 minutes), while run F2's synthesis and placement ran
-beside it on the same 15 cores; it was not timed alone at that commit.
+beside it on the same 15 cores, and in a fresh clone of db4357f in 1,290 s (21.5
+minutes), with the ECO'd bank's model comparison of run F3 running beside it for its
+first nine minutes. Neither was timed alone, so the 20 minutes are not shown for
+release 1.1.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
