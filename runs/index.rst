@@ -80,6 +80,16 @@ F3    2026-12-22  F2's databases,  2      views, checks  +35.1     0        +1.9
                                           bank +17.3
                                           setup, +2.6
                                           hold)
+F4    2026-12-22  1ee0bed          2      release        +35.1     0        +1.9    0         0        11,914      78,563    52.1
+                  (RTL), 3842ded          command from
+                  (tag v1.1)              an empty
+                                          folder, both
+                                          banks
+                                          (SIGNOFF
+                                          PASS; ECO'd
+                                          bank +17.3
+                                          setup, +2.6
+                                          hold)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -119,6 +129,9 @@ Records:
 * ``f2_f3_release_1_1.rst`` (F2, F3): release 1.1, built from synthesis in an empty
   build folder (F2), which stopped at the ECO'd bank's views, and finished at the fixed
   commit on F2's results (F3), with times by stage and the figures against R7 and E1.
+* ``f4_release_1_1_empty_folder.rst`` (F4): release 1.1's tag built whole from an empty
+  build folder, both banks SIGNOFF PASS, with times by stage and the figures against R7,
+  E1 and F3, and a probe of the ECO's replacement branch that was stopped.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -21,20 +21,18 @@ response on the south edge, and APB, scan, clocks and resets on the west edge. T
 layers are drawn in `runs/r6_routed.png`.
 
 **Release 1.1 is commit 3842ded (tag `v1.1`).** Its sign-off inputs are those of commit db4357f, and the
-commits after it up to the tag change documents only. Runs F2 and F3 made it
-(runs/f2_f3_release_1_1.rst). F2, `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
-of 79d8859 with an empty build folder and the locked limits beside the checkout, built
-every stage from synthesis in 3 hours 52 minutes, up to both banks' final databases and
-the frozen bank's views, whose checks passed, and its whole sign-off run ended in
-SIGNOFF PASS. It stopped at the ECO'd bank's views, whose log folder nothing had made in
-an empty build folder; db4357f makes it. F3 ran the release command at db4357f on F2's
-results, which the content hashes kept, its frozen and ECO halves side by side in
-F2's build folder and a copy of it: the views of both banks and their checks passed, and both
-whole sign-off runs ended in SIGNOFF PASS, 29 checks on
-`signoff/lopburi_bank.toml` (lock 2 of 2, record 20 of 20) and 30 on
-`signoff/lopburi_bank-eco.toml` (frozen 9 of 9, record 20 of 20), with `signoff/pending`
-and `tb/pending` empty. Every sign-off figure of both banks equals R7's and E1's. No run
-of db4357f from an empty build folder has been made yet (see Open items).
+commits after it up to the tag change documents only. Run F4
+(runs/f4_release_1_1_empty_folder.rst) is `make signoff SIGNOFF_FLAGS=--release` on a
+fresh clone of 3842ded with an empty build folder and the locked limits beside the
+checkout: it built every stage of both banks from synthesis in one build folder, one
+after the other, in 3 hours 58 minutes, and both whole sign-off runs ended in SIGNOFF
+PASS, 29 checks on `signoff/lopburi_bank.toml` (lock 2 of 2, record 20 of 20) and 30 on
+`signoff/lopburi_bank-eco.toml` (lock 1 of 1, frozen 9 of 9, record 20 of 20), with
+`signoff/pending` empty (the checkout has no `tb/pending`). Every sign-off figure of both
+banks equals R7's and E1's. Before it, F2 had built the same stages at 79d8859 and
+stopped at the ECO'd bank's views, whose log folder nothing made in an empty build
+folder (db4357f makes it), and F3 finished that run on F2's results
+(runs/f2_f3_release_1_1.rst).
 
 What changed from release 1.0: nothing in the RTL (1ee0bed), the constraints or the flow
 from synthesis through the ECO, so the databases are release 1.0's. The views gained a
@@ -62,7 +60,7 @@ failing test, cited in its commit message.
 
 Slack and electrical figures are sign-off's. The ECO'd bank is timed with the late
 update's extraction rules (M1 to M7 capacitance x1.1). Every figure is from run F3 (commit
-db4357f, on F2's databases), whose frozen bank equals R7 and whose ECO'd bank equals E1.
+db4357f, on F2's databases), whose frozen bank equals R7 and whose ECO'd bank equals E1. Run F4 (3842ded, from an empty build folder) gave the same sign-off figures for both banks.
 
 | target | limit | frozen bank (F3, db4357f) | ECO'd bank (F3, db4357f) |
 |---|---|---|---|
@@ -115,8 +113,8 @@ minutes aimed at. `.ci/run` in a fresh clone of 9de3e3f with an empty `HOME` pas
 `HOME` it passed in 1,305 s (21.8 minutes), while run F2's synthesis and placement ran
 beside it on the same 15 cores, and in a fresh clone of db4357f in 1,290 s (21.5
 minutes), with the ECO'd bank's model comparison of run F3 running beside it for its
-first nine minutes. Neither was timed alone, so the 20 minutes are not shown for
-release 1.1.
+first nine minutes. Neither was timed alone. The CI run of the repository's host on
+b1c9398 (release 1.1 with this README's earlier text) passed in 1,211 s (20.2 minutes).
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
@@ -171,13 +169,9 @@ on a bad input:
 
 ## Open items
 
-Nothing stands in `signoff/pending` or `tb/pending`. These are open or are weaknesses
+Nothing stands in `signoff/pending`, and there is no `tb/pending`. These are open or are weaknesses
 that the sign-off runs do not show:
 
-- Release 1.1 has not been built whole from an empty build folder at its own commit. F2
-  built every stage from synthesis at 79d8859 and stopped at the ECO'd bank's views;
-  db4357f mends that rule, and F3 made the views and both sign-off runs on F2's results,
-  its two halves side by side in two build folders (runs/f2_f3_release_1_1.rst).
 - The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
   registers within a region spread over 25 to 49 ps (R6's tree, unchanged in R7 and E1).
 - Hold at FF keeps only +1.9 ps at one scan input (`dq_symbol[23]` to `dq_symbol[31]` of
@@ -186,7 +180,9 @@ that the sign-off runs do not show:
   this margin does not cover that.
 - The ECO had nothing to change in E1, so its replacement of banned cells and its sizing
   and buffering branch, which needs the router, have not run on a database that signs
-  off. Its flavour swaps ran on R6's database (runs/e1_late_update_eco.rst).
+  off. Its flavour swaps ran on R6's database (runs/e1_late_update_eco.rst). A probe with
+  two more cells banned on a copy of F3's database was stopped before its ECO stage ended
+  (runs/f4_release_1_1_empty_folder.rst).
 - Review finding 8 is closed as placed, not by moving the lanes: they spread west of the
   decode block, and the routed mark loop keeps +45.3 ps at SS (R7) and +29.3 ps after the
   update (E1, flow's extraction). No routed run with the lanes held in the block was
