@@ -206,7 +206,10 @@ Every edge of ``clk`` is one issue slot. The following rules fix what issues in 
    * At LANES = 4, ``cmd_ready`` is high at edge *e* + 1 only if the entries still
      queued after edge *e* and one new command all find free slots, the new one at
      *e* + 2 or *e* + 3. The issue queue holds two entries, and no command waits more
-     than one cycle.
+     than one cycle. The map's update buffer must also have room for the new command
+     (see Writes and drops). When it has not, ``cmd_ready`` is held low until the
+     issue queue is empty, so that a slot without a read follows and no command
+     already accepted is delayed.
    * At LANES = 2, ``cmd_ready`` is high at edge *e* + 1 only if the queue is empty
      after edge *e*, slot *e* + 2 is free and ``cmd_ready`` was low at edge *e*. It is
      therefore never high at two edges in a row, and every command issues at the edge
@@ -214,9 +217,11 @@ Every edge of ``clk`` is one issue slot. The following rules fix what issues in 
 
 #. When the map control raises ``bubble_request`` and no bubble is in flight, the next
    chance to accept goes to a bubble instead of a command, and ``cmd_ready`` is low at
-   that edge. The bubble issues in a slot of its own and reads no data at DRD. A bubble
-   must issue within 8 cycles of the request. The bench runs measured at most 7 cycles
-   at LANES = 4 and 2 at LANES = 2.
+   that edge. At LANES = 4 every chance to accept goes to a bubble while
+   ``bubble_request`` is high, however many bubbles are in flight. The bubble issues in
+   a slot of its own and reads no data at DRD. A bubble must issue within 8 cycles of
+   the request. The bench runs measured at most 7 cycles at LANES = 4 and 2 at
+   LANES = 2 before the four-lane rules of Writes and drops were built.
 
 As an example at LANES = 2, a WRITE taken at edge 0 issues at 1 and blocks slot 4.
 ``cmd_ready`` is low at 1 and high at 2, so a READ taken at 2 issues at 3. At edge 4
@@ -462,9 +467,9 @@ Writes and drops
 ----------------
 
 An entry is written only when it changes. Read-driven updates wait in an update buffer
-of four entries, with a fifth entry kept for a firmware command so that a command never
-waits for room. The buffer holds at most one entry per row, and at most one update is
-inserted at each edge.
+of general entries, four at LANES = 2 and eleven at LANES = 4, with one more entry kept
+for a firmware command so that a command never waits for room. The buffer holds at most
+one entry per row, and at most one update is inserted at each edge.
 
 #. An update of a row that is already buffered replaces that entry.
 #. An update of a new row takes a free entry, or the entry that is being written to the
@@ -491,13 +496,38 @@ the bound of two and that no update is dropped in every run on the RTL.
 ``lopburi_erasure_map`` also asserts that at most three mark changes are buffered at
 LANES = 2, which the bound implies.
 
-Count updates ask for no bubble, so at LANES = 4 they are dropped under READ hits at
-full rate. With a failed macro under READ hits at full rate (``+test=failed_macro``),
-the bench saw 5,000 READ hits in 5,020 cycles (70.13 GB/s), 20 marks set and 3,924
-count updates dropped at LANES = 4, and 64 marks set and no update dropped at LANES = 2.
+At LANES = 4 a read can issue in every slot, so the map is free only in bubbles, misses,
+blocked slots and idle cycles, and nothing is dropped there either. The accept stage
+reserves a general entry for every command it accepts:
 
-``CNT_DROPPED`` counts the updates that found no room, a count update dropped or a mark
-change that pushed out a count-only entry. It is not the number of count increments
+* A command is in flight from the edge at which it is accepted until its slot's insert
+  edge *t* + 8. Every accepted command counts, whatever its op, since the lookup is not
+  known at acceptance, and a bubble does not count.
+* ``cmd_ready`` is high at edge *e* + 1 only if the free general entries after edge *e*
+  are at least the commands in flight after edge *e* plus one. When that fails,
+  ``cmd_ready`` is held low until the issue queue is empty (rule 3 of Issue slots).
+
+Each insert belongs to a command in flight or to a firmware command, which has its own
+entry, so the free general entries never fall below the commands in flight and every
+insert finds room. A command accepted at edge *a* with no wait inserts at *a* + 9, so
+nine commands are in flight after each edge at full rate, and the new one makes ten.
+Eleven general entries let one row that keeps changing (two failed macros in one row,
+or corrections alternating between the two ways of a row) hold its merged entry while
+reads go on at full rate without a throttle. A count update still never asks for a
+bubble. It is written in a free slot, and under full-rate reads the throttle makes that
+slot when the buffer fills.
+
+A mark change or a firmware entry still asks for a bubble, and at LANES = 4 every
+chance to accept goes to one while it waits (rule 4 of Issue slots). Rows that keep
+changing across many rows cost free slots: with a failed macro, each row until it is
+marked, and with marking disabled (threshold 0) each row until its count saturates at
+255. The four-lane bench measures the read rate in both cases. ``lopburi_erasure_map``
+asserts at LANES = 4 that no update is ever dropped.
+
+Neither lane count drops an update under these rules, so ``CNT_DROPPED`` stays 0. The
+register and its event are kept as a check, and the rest of this section says what they
+would count. ``CNT_DROPPED`` counts the updates that found no room, a count update
+dropped or a mark change that pushed out a count-only entry. It is not the number of count increments
 lost, and software must take a row's count as advisory:
 
 * A pushed-out entry can hold several increments of its row, merged while the entry
@@ -521,16 +551,6 @@ change and the count when the second mark change arrives and pushes out the coun
 read of the count's row is in PRE at that edge and keeps the count that ``CNT_DROPPED``
 reports. The model now checks the rules of this section instead (*Reference model and
 protocol models*, section Murphi models).
-
-At LANES = 4 a read can decide a mark change in every cycle, and one bubble in flight
-at a time gives the map only about one extra slot in five, so four entries do not hold
-every mark change under READ hits at full rate. Let the first mark change come from a
-read issued at *t*. It enters the buffer at *t* + 8, and its bubble is taken at *t* + 10,
-after the commands accepted up to *t* + 9. Those issue by *t* + 11, so twelve reads (*t*
-to *t* + 11) can decide mark changes, entering at *t* + 8 to *t* + 19, while the bubble
-behind them reaches the map at *t* + 15. LANES = 4 therefore needs two changes before
-it can be built: every chance to accept goes to a bubble while a mark change waits, and
-the buffer holds seven general entries, the peak of that sequence. Neither is built.
 
 The clear rewrite of an uncorrectable entry takes a free entry if one exists. It is
 left out when the row is buffered or was written in the last two slots, since a newer
