@@ -217,9 +217,10 @@ Every edge of ``clk`` is one issue slot. The following rules fix what issues in 
 
 #. When the map control raises ``bubble_request`` and no bubble is in flight, the next
    chance to accept goes to a bubble instead of a command, and ``cmd_ready`` is low at
-   that edge. At LANES = 4 every chance to accept goes to a bubble while
-   ``bubble_request`` is high, however many bubbles are in flight. The bubble issues in
-   a slot of its own and reads no data at DRD. A bubble must issue within 8 cycles of
+   that edge. At LANES = 4 every chance to accept goes to a bubble while a mark change
+   waits in the update buffer, however many bubbles are in flight (``mark_waiting``). A
+   firmware command or firmware entry still takes one bubble at a time. The bubble
+   issues in a slot of its own and reads no data at DRD. A bubble must issue within 8 cycles of
    the request. The bench runs measured at most 7 cycles at LANES = 4 and 2 at
    LANES = 2 before the four-lane rules of Writes and drops were built.
 
@@ -509,7 +510,12 @@ reserves a general entry for every command it accepts:
 
 Each insert belongs to a command in flight or to a firmware command, which has its own
 entry, so the free general entries never fall below the commands in flight and every
-insert finds room. A command accepted at edge *a* with no wait inserts at *a* + 9, so
+insert finds room. The clear rewrite of a firmware command's read of an uncorrectable
+entry belongs to no command, so at LANES = 4 it is left out, and the next checked read
+of the row finds the bad entry again and rewrites it. Taken as a general entry, as at
+LANES = 2, it would hold an entry that no command reserved, and the four-lane buffer
+search of ``make model`` then finds the free entries one below the commands in flight
+after 12 edges. A command accepted at edge *a* with no wait inserts at *a* + 9, so
 nine commands are in flight after each edge at full rate, and the new one makes ten.
 Eleven general entries let one row that keeps changing (two failed macros in one row,
 or corrections alternating between the two ways of a row) hold its merged entry while
@@ -518,7 +524,7 @@ bubble. It is written in a free slot, and under full-rate reads the throttle mak
 slot when the buffer fills.
 
 A mark change or a firmware entry still asks for a bubble, and at LANES = 4 every
-chance to accept goes to one while it waits (rule 4 of Issue slots). Rows that keep
+chance to accept goes to one while a mark change waits (rule 4 of Issue slots). Rows that keep
 changing across many rows cost free slots: with a failed macro, each row until it is
 marked, and with marking disabled (threshold 0) each row until its count saturates at
 255. The four-lane bench measures the read rate in both cases. ``lopburi_erasure_map``

@@ -6,8 +6,9 @@ CC = gcc
 THREADS = 4
 TIME_LIMIT = 300
 
-MODELS = handshake pipeline_tag pipeline_data pipeline_map pipeline_map_firmware pipeline_map_progress
-MAP_VARIANTS = pipeline_map_firmware pipeline_map_progress
+MODELS = handshake pipeline_tag pipeline_data pipeline_map pipeline_map_firmware pipeline_map_progress \
+         pipeline_map_reserve pipeline_map_reserve_reads
+MAP_VARIANTS = pipeline_map_firmware pipeline_map_progress pipeline_map_reserve pipeline_map_reserve_reads
 
 .PHONY: all model test buffer-bound model-counterexamples clean
 
@@ -20,6 +21,7 @@ model: buffer-bound $(MODELS:%=check-%)
 
 buffer-bound:
 	python3 buffer_bound.py
+	python3 buffer_bound.py --lanes 4
 
 $(BUILD):
 	mkdir -p $@
@@ -42,6 +44,17 @@ $(BUILD)/pipeline_map_progress.m: $(BUILD)/pipeline_map_firmware.m | $(BUILD)
 	grep -q '^  VERSIONS: 1;' $@
 	grep -q '^  PROGRESS: true;' $@
 
+# the four-lane accept stage, which holds a general entry for every command, with firmware commands on three rows
+# and two general entries, and the same without firmware commands for the counterexample of its rule
+$(BUILD)/pipeline_map_reserve.m: murphi/pipeline_map.m | $(BUILD)
+	sed -e 's/^  COMMANDS: false;/  COMMANDS: true;/' -e 's/^  RESERVE: false;/  RESERVE: true;/' $< > $@
+	grep -q '^  COMMANDS: true;' $@
+	grep -q '^  RESERVE: true;' $@
+
+$(BUILD)/pipeline_map_reserve_reads.m: murphi/pipeline_map.m | $(BUILD)
+	sed -e 's/^  RESERVE: false;/  RESERVE: true;/' $< > $@
+	grep -q '^  RESERVE: true;' $@
+
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
@@ -60,18 +73,28 @@ check-%: $(BUILD)/%.verifier
 	mv $(BUILD)/$*.out $(BUILD)/$*.log; \
 	echo "$*: passed, $$(grep 'states,' $(BUILD)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//;s/\.$$//'), $$seconds s wall"
 
-# Every RULE_ constant switched off in turn must give a counterexample, and the buffer bound must fail when DRD may
-# read in cycles of both parities. The firmware rules are switched off only in the model that has firmware commands.
+# Every RULE_ constant switched off in turn must give a counterexample, the buffer bound must fail when DRD may
+# read in cycles of both parities, and at LANES = 4 with ten general entries or without the reservation. The
+# firmware rules are switched off only in the model that has firmware commands, and the reservation only in the
+# model that has the accept stage.
 model-counterexamples: $(BUILD)/handshake.m $(BUILD)/pipeline_tag.m $(BUILD)/pipeline_data.m $(BUILD)/pipeline_map.m \
-                       $(BUILD)/pipeline_map_firmware.m
+                       $(BUILD)/pipeline_map_firmware.m $(BUILD)/pipeline_map_reserve_reads.m
 	@mkdir -p $(BUILD)/counterexamples
 	@failed=0; \
 	if bound=$$(python3 buffer_bound.py --any-parity); then \
 	  echo "buffer_bound with both parities: FAILED, $$bound"; failed=1; \
 	else echo "buffer_bound with both parities: $${bound#buffer_bound: FAILED, }"; fi; \
-	for model in handshake pipeline_tag pipeline_data pipeline_map pipeline_map_firmware; do \
+	for options in "--general 10" "--no-reservation"; do \
+	  if bound=$$(python3 buffer_bound.py --lanes 4 $$options); then \
+	    echo "buffer_bound --lanes 4 $$options: FAILED, $$bound"; failed=1; \
+	  else echo "buffer_bound --lanes 4 $$options: $$(echo "$$bound" | head -n 1 | sed 's/^.*FAILED, //')"; fi; \
+	done; \
+	for model in handshake pipeline_tag pipeline_data pipeline_map pipeline_map_firmware pipeline_map_reserve_reads; do \
 	  rules=$$(sed -n 's/^  \(RULE_[A-Z_]*\): true;.*/\1/p' $(BUILD)/$$model.m); \
 	  [ "$$model" = pipeline_map ] && rules=$$(echo $$rules | tr ' ' '\n' | grep -v '^RULE_FIRMWARE_'); \
+	  [ "$$model" = pipeline_map ] || [ "$$model" = pipeline_map_firmware ] && \
+	    rules=$$(echo $$rules | tr ' ' '\n' | grep -v '^RULE_RESERVE_'); \
+	  [ "$$model" = pipeline_map_reserve_reads ] && rules=$$(echo $$rules | tr ' ' '\n' | grep '^RULE_RESERVE_'); \
 	  [ -n "$$rules" ] || { echo "$$model: no rules found"; failed=1; }; \
 	  for rule in $$rules; do \
 	    variant=$(BUILD)/counterexamples/$$model-$$rule; \

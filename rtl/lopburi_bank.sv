@@ -2,7 +2,11 @@
 module lopburi_bank
   import lopburi_pkg::*;
 #(
+`ifdef LOPBURI_LANES
+  parameter int LANES = `LOPBURI_LANES
+`else
   parameter int LANES = 2
+`endif
 ) (
   // clocks and resets
   input  logic                       clk,
@@ -150,6 +154,9 @@ module lopburi_bank
   // -------------------------------------------------------------------------------------------------------------
 
   logic         bubble_request;
+  logic         entry_taken;
+  logic         entry_freed;
+  logic         mark_waiting;
   logic         drd_read;
   logic [7:0]   drd_row;
   logic [2:0]   drd_way;
@@ -176,6 +183,9 @@ module lopburi_bank
     .cmd_data       (cmd_data),
     .cmd_fill       (cmd_fill),
     .bubble_request (bubble_request),
+    .entry_taken    (entry_taken),
+    .entry_freed    (entry_freed),
+    .mark_waiting   (mark_waiting),
     .drd_read       (drd_read),
     .drd_row        (drd_row),
     .drd_way        (drd_way),
@@ -291,6 +301,9 @@ module lopburi_bank
     .init_active      (init_active),
     .init_row         (init_row),
     .bubble_request   (bubble_request),
+    .entry_taken      (entry_taken),
+    .entry_freed      (entry_freed),
+    .mark_waiting     (mark_waiting),
     .pre_valid        (pre_valid),
     .pre_row          (pre_row),
     .dec_view         (dec_view),

@@ -18,6 +18,9 @@ module lopburi_erasure_map
   input  logic       init_active,
   input  logic [7:0] init_row,
   output logic       bubble_request,
+  output wire        entry_taken,
+  output wire        entry_freed,
+  output wire        mark_waiting,
 
   // decode block
   input  logic       pre_valid,
@@ -42,8 +45,8 @@ module lopburi_erasure_map
   // at LANES = 2, where the read decides in the second pass.
   localparam int EXTRA = decode_extra(LANES);
 
-  // Four entries for decisions and one kept for the firmware command, so that a command never waits for room.
-  localparam int GENERAL = 4;
+  // General entries for decisions and one kept for the firmware command, so that a command never waits for room.
+  localparam int GENERAL = map_general_entries(LANES);
   localparam int ENTRIES = GENERAL + 1;
   localparam int FIRMWARE = GENERAL;
 
@@ -417,7 +420,23 @@ module lopburi_erasure_map
 
   assign insert_decision = decision_valid;
   assign insert_command = command_change;
-  assign insert_rewrite = rewrite_stage[EXTRA + 1] && !decision_valid && !command_change;
+  // At LANES = 4 every general entry is held for a command in flight, so the clear rewrite of a firmware command's
+  // read, which no command reserved, is left out. The next checked read of the row rewrites it.
+  if (LANES == 4) begin : g_rewrite_reads
+    logic [1:0] rewrite_from_command;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rewrite_from_command <= '0;
+      end else begin
+        rewrite_from_command <= {rewrite_from_command[0], command_pre};
+      end
+    end
+
+    assign insert_rewrite = rewrite_stage[EXTRA + 1] && !decision_valid && !command_change && !rewrite_from_command[1];
+  end else begin : g_rewrite
+    assign insert_rewrite = rewrite_stage[EXTRA + 1] && !decision_valid && !command_change;
+  end
 
   always_comb begin
     if (insert_decision) begin
@@ -580,6 +599,38 @@ module lopburi_erasure_map
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!(&(entry_valid[GENERAL-1:0] & entry_urgent[GENERAL-1:0])));
+      end
+    end
+  end
+
+  // At LANES = 4 the accept stage reserves a general entry for every command until its insert, so nothing is ever
+  // dropped. It keeps its own count and learns at each edge whether a general entry is taken or freed, at most
+  // one of each. The two ports are nets with no driver at LANES = 2, where the request ignores them: a driver
+  // there, even a constant, changes the mapping of this module and so the two-lane netlist.
+  if (LANES == 4) begin : g_entry_count
+    logic [GENERAL-1:0] taken;
+    logic [GENERAL-1:0] freed;
+    logic               mark_waiting_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        mark_waiting_q <= 1'b0;
+      end else begin
+        mark_waiting_q <= |(entry_valid_next[GENERAL-1:0] & entry_urgent_next[GENERAL-1:0]);
+      end
+    end
+
+    assign mark_waiting = mark_waiting_q;
+
+    assign taken = entry_valid_next[GENERAL-1:0] & ~entry_valid[GENERAL-1:0];
+    assign freed = entry_valid[GENERAL-1:0] & ~entry_valid_next[GENERAL-1:0];
+    assign entry_taken = |taken;
+    assign entry_freed = |freed;
+
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!count_dropped_now);
+        assert ($countones(taken) <= 1 && $countones(freed) <= 1);
       end
     end
   end

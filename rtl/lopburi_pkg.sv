@@ -36,6 +36,11 @@ package lopburi_pkg;
     return (lanes == 2) ? 1 : 0;
   endfunction
 
+  // general entries of the map's update buffer, beside the firmware entry
+  function automatic int map_general_entries(int lanes);
+    return (lanes == 4) ? 11 : 4;
+  endfunction
+
   // command fields, laid out as cmd_data
   typedef struct packed {
     logic                attr;

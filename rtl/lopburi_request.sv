@@ -20,6 +20,9 @@ module lopburi_request
 
   // data array and map
   input  logic         bubble_request,
+  input  logic         entry_taken,
+  input  logic         entry_freed,
+  input  logic         mark_waiting,
   output logic         drd_read,
   output logic [7:0]   drd_row,
   output logic [2:0]   drd_way,
@@ -236,17 +239,105 @@ module lopburi_request
   assign room = accept_command ? room_with : room_without;
 
   // A map bubble enters the queue like a command and leaves an empty issue slot, so the DRD cycle three later has
-  // no data read. Only one is in flight at a time.
+  // no data read. Only one is in flight at a time, except that at LANES = 4 every chance to accept goes to a
+  // bubble while a mark change waits in the map's buffer.
   assign bubble_outstanding = bubble_slot || (|(slot_valid & slot_bubble)) || iss_bubble || tag_bubble || drd_bubble;
-  assign take_bubble = bubble_request && !bubble_outstanding;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cmd_ready_q <= 1'b0;
-      bubble_slot <= 1'b0;
-    end else begin
-      cmd_ready_q <= room && !init_active && !take_bubble;
-      bubble_slot <= room && !init_active && take_bubble;
+  if (LANES == 2) begin : g_ready_two_lanes
+    assign take_bubble = bubble_request && !bubble_outstanding;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cmd_ready_q <= 1'b0;
+        bubble_slot <= 1'b0;
+      end else begin
+        cmd_ready_q <= room && !init_active && !take_bubble;
+        bubble_slot <= room && !init_active && take_bubble;
+      end
+    end
+  end else begin : g_ready
+    // Every accepted command holds a general entry of the map's update buffer from its acceptance edge until its
+    // insert edge t+8, whatever its op. cmd_ready is registered at edge e for a command sampled at e+1, so the
+    // free entries and the commands in flight after edge e are worked out in the cycle before it, like the room
+    // above. We keep their difference (spare) as a thermometer, bit k set while more than k entries are spare, and
+    // step it by the commands accepted and inserting at the edge and by the map's entry taken or freed at it.
+    // When no entry is spare, cmd_ready stays low until the queue is empty, so that an issue slot without a read
+    // follows in which the map can write an entry. Bubbles need no entry and are taken regardless.
+    localparam int GENERAL = map_general_entries(LANES);
+
+    logic [GENERAL-1:0] spare;
+    logic [GENERAL-1:0] spare_without;
+    logic [GENERAL-1:0] spare_with;
+    logic [4:0]         insert_stage;
+    logic               inserting;
+    int                 step;
+    logic               spare_ok_without;
+    logic               spare_ok_with;
+    logic               queue_kept;
+    logic               entry_wait;
+    logic               hold_without;
+    logic               hold_with;
+    logic               ready_without;
+    logic               ready_with;
+    // insert edge of the command issued at t, from its DRD stage at t+3
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        insert_stage <= '0;
+      end else begin
+        insert_stage <= {insert_stage[3:0], drd_valid};
+      end
+    end
+
+    assign inserting = insert_stage[4];
+
+    // Without an accept the spare count changes by the command inserting at this edge, which leaves the count,
+    // and by the entries that the map frees and takes at it. An accept takes one more.
+    assign step = int'(inserting) + int'(entry_freed) - int'(entry_taken);
+
+    always_comb begin
+      case (step)
+        -1: spare_without = {1'b0, spare[GENERAL-1:1]};
+        1: spare_without = {spare[GENERAL-2:0], 1'b1};
+        2: spare_without = {spare[GENERAL-3:0], 2'b11};
+        default: spare_without = spare;
+      endcase
+      spare_with = {1'b0, spare_without[GENERAL-1:1]};
+    end
+
+    assign spare_ok_without = spare_without[0];
+    assign spare_ok_with = spare_with[0];
+
+    // The hold ends at the first edge after which the queue is empty.
+    assign queue_kept = entries_kept != 2'd0;
+    assign hold_without = entry_wait && queue_kept;
+    assign hold_with = entry_wait;
+
+    assign ready_without = room_without && spare_ok_without && !hold_without;
+    assign ready_with = room_with && spare_ok_with && !hold_with;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        spare <= '1;
+        entry_wait <= 1'b0;
+        cmd_ready_q <= 1'b0;
+        bubble_slot <= 1'b0;
+      end else begin
+        spare <= accept_command ? spare_with : spare_without;
+        entry_wait <= accept_command ? (!spare_ok_with || hold_with) : (!spare_ok_without || hold_without);
+        cmd_ready_q <= (accept_command ? ready_with : ready_without) && !init_active && !take_bubble;
+        bubble_slot <= room && !init_active && take_bubble;
+      end
+    end
+
+    // A waiting mark change takes every chance; a firmware command or entry takes one bubble at a time.
+    assign take_bubble = bubble_request && (mark_waiting || !bubble_outstanding);
+
+    // The map never has fewer free general entries than commands in flight: the spare count never goes below 0.
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (spare[0] || (step >= int'(accept_command)))
+          else $error("free general entries below the commands in flight");
+      end
     end
   end
 

@@ -7,8 +7,8 @@ clk-domain registers so that the APB view can be checked as well.
 Timing is left out, with two exceptions that change what a response holds when faults are injected. When the caller
 gives each command its issue cycle, a command issued one or two cycles after a write to its set (tag row) or row (data)
 takes the written value without read faults, as the pipeline's bypasses do, and a command in the slot three cycles
-after a WRITE, FILL or INVAL raises an error. Count updates that the hardware drops because its update buffer is full are not
-modelled; the caller can copy the hardware's entry with set_map_entry() after such a run.
+after a WRITE, FILL or INVAL raises an error. The map's update buffer is not modelled and every decision is written at
+once, which is what the bank shows at both lane counts, since no update may be dropped.
 """
 
 from dataclasses import dataclass, field

@@ -25,6 +25,11 @@
 -- end within 15 minutes. With PROGRESS set the model also checks that from every state a pending firmware command
 -- can complete and the buffer can drain.
 --
+-- With RESERVE set, commands enter through the accept stage of LANES = 4, three edges before DRD, and are taken
+-- only while the free general entries exceed the commands in flight. Nothing may then be dropped or pushed out.
+-- A command leaves flight at DRD if it reads nothing and at DEC if it decides nothing, both earlier than the
+-- insert edge, which only lets more commands in.
+--
 -- Each RULE_ constant can be set false to replay the counterexample it fixes (make -C model model-counterexamples).
 
 const
@@ -35,6 +40,7 @@ const
   FIRMWARE: GENERAL;   -- the entry kept for the firmware command
   COMMANDS: false;     -- the registers raise firmware commands
   PROGRESS: false;     -- check that every firmware command and buffer entry can still complete
+  RESERVE: false;      -- commands pass the accept stage, which holds a general entry for each
 
   -- DEC takes the decision it made one cycle earlier for the same row before the registered view
   RULE_DECISION_BYPASS: true;
@@ -46,6 +52,8 @@ const
   RULE_FIRMWARE_ENTRY: true;
   -- the view registered in PRE takes a firmware result made in DEC in the same cycle
   RULE_FIRMWARE_FORWARD: true;
+  -- a command is accepted only while a free general entry is left beyond the commands in flight
+  RULE_RESERVE_ENTRY: true;
 
 type
   row_t: scalarset(ROWS);
@@ -90,6 +98,8 @@ var
   fw_issued: boolean;
   fw_op: fw_op_t;
   fw_row: row_t;
+
+  accepted: array [0..2] of boolean;     -- commands taken at the last three edges, oldest last
 
   ref_map: array [row_t] of entry_t;
 
@@ -136,10 +146,42 @@ begin
   return map_macro[row];
 end;
 
+-- commands accepted and not yet inserted; a decision that changes nothing has left
+function in_flight(): 0..GENERAL + 8;
+var
+  count: 0..GENERAL + 8;
+begin
+  count := 0;
+  for i: 0..2 do
+    if accepted[i] then count := count + 1; end;
+  end;
+  for s: stage_t do
+    if pipe[s].valid then count := count + 1; end;
+  end;
+  if decision.valid & !decision.fw then count := count + 1; end;
+  return count;
+end;
+
+function free_general(): 0..GENERAL;
+var
+  count: 0..GENERAL;
+begin
+  count := 0;
+  for i: 0..GENERAL-1 do
+    if !buffer[i].valid then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function may_accept(): boolean;
+begin
+  return RESERVE & (!RULE_RESERVE_ENTRY | free_general() >= in_flight() + 1);
+end;
+
 -- One clock cycle. read: a checked read of row enters DRD, else the slot is free. change: the decision of the read
--- in DEC. request: the registers raise a firmware command on target.
+-- in DEC. request: the registers raise a firmware command on target. accept: a command is taken at this edge.
 procedure cycle(read: boolean; var row: row_t; change: change_t; request: boolean; request_op: fw_op_t;
-                var target: row_t);
+                var target: row_t; accept: boolean);
 var
   next: array [stage_t] of slot_t;
   s: slot_t;
@@ -248,6 +290,13 @@ begin
   end;
 
   -- firmware command from the registers
+  -- accept stage, three edges ahead of DRD
+  if RESERVE then
+    accepted[2] := accepted[1];
+    accepted[1] := accepted[0];
+    accepted[0] := accept;
+  end;
+
   if request then
     fw_pending := true;
     fw_issued := false;
@@ -339,6 +388,7 @@ begin
       next[7].excused := true;
     end;
   end;
+  assert !RESERVE | (!dropped & !evicted) "update dropped with an entry held for every command";
   if evicted then
     ref_map[evicted_row] := held_entry(evicted_row, new_decision);
     if (next[7].valid | next[7].fw) & next[7].row = evicted_row & from_buffer then
@@ -365,46 +415,49 @@ begin
   fw_issued := false;
   undefine fw_op;
   undefine fw_row;
+  for i: 0..2 do accepted[i] := false; end;
 end;
 
--- a change is decided only by a checked read in DEC, and the registers raise a command only when none is pending
-ruleset change: change_t do
+-- a change is decided only by a checked read in DEC, and the registers raise a command only when none is pending.
+-- With RESERVE a checked read enters DRD only as a command taken three edges before, and such a command may also
+-- read nothing.
+ruleset accept: boolean; change: change_t do
   rule "free slot"
-    change = KEEP | pipe[7].valid
+    (change = KEEP | pipe[7].valid) & (!accept | may_accept())
   ==>
   var unused: row_t;
   begin
     undefine unused;
-    cycle(false, unused, change, false, FW_READ, unused);
+    cycle(false, unused, change, false, FW_READ, unused, accept);
   end;
 
   ruleset row: row_t do
     rule "checked read"
-      change = KEEP | pipe[7].valid
+      (change = KEEP | pipe[7].valid) & (!accept | may_accept()) & (!RESERVE | accepted[2])
     ==>
     var unused: row_t;
     begin
       undefine unused;
-      cycle(true, row, change, false, FW_READ, unused);
+      cycle(true, row, change, false, FW_READ, unused, accept);
     end;
   end;
 
   ruleset op: fw_op_t; target: row_t do
     rule "free slot, firmware command"
-      COMMANDS & (change = KEEP | pipe[7].valid) & !fw_pending
+      COMMANDS & (change = KEEP | pipe[7].valid) & !fw_pending & (!accept | may_accept())
     ==>
     var unused: row_t;
     begin
       undefine unused;
-      cycle(false, unused, change, true, op, target);
+      cycle(false, unused, change, true, op, target, accept);
     end;
 
     ruleset row: row_t do
       rule "checked read, firmware command"
-        COMMANDS & (change = KEEP | pipe[7].valid) & !fw_pending
+        COMMANDS & (change = KEEP | pipe[7].valid) & !fw_pending & (!accept | may_accept()) & (!RESERVE | accepted[2])
       ==>
       begin
-        cycle(true, row, change, true, op, target);
+        cycle(true, row, change, true, op, target, accept);
       end;
     end;
   end;
