@@ -1,7 +1,23 @@
 # lopburi_bank build: synthesis to GDS and hand-off views, one checkpoint a stage
 
 DESIGN := lopburi_bank
+
+# The four-lane bank is built with BANK=lanes4, or by the lanes4-* targets: sign-off level lopburi_bank_lanes4, the
+# same top, constraints and stage scripts, LANES = 4, and the late kit update from synthesis on.
+BANK ?=
+LANES4_BUILD_DIR ?= build/$(DESIGN)_lanes4
+ifeq ($(BANK),lanes4)
+LEVEL := $(DESIGN)_lanes4
+LANES := 4
+DESIGN_JSON := designs/$(LEVEL).json
+else ifeq ($(BANK),)
+LEVEL := $(DESIGN)
 LANES ?= 2
+DESIGN_JSON := design.json
+else
+$(error BANK is lanes4, or unset for the two-lane bank)
+endif
+
 THREADS := 4
 # The stages from the clock tree on take 8 threads: they are most of the run and scale well.
 ROUTE_THREADS := 8
@@ -11,15 +27,15 @@ SIGNOFF_JOBS ?= 8
 # Extra flags for both whole sign-off runs of make signoff, such as --release
 SIGNOFF_FLAGS ?=
 PYTHON_EXE ?= python3
-BUILD_DIR ?= build/$(DESIGN)
+BUILD_DIR ?= build/$(LEVEL)
 export BUILD_DIR
 
 B := $(BUILD_DIR)
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 YOSYS := yosys
 
-ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 else
 RTL_PACKAGES := rtl/lopburi_pkg.sv rtl/lopburi_gf_pkg.sv
 RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -29,6 +45,16 @@ SETTINGS := flow/settings.tcl
 LATE_SETTINGS := flow/late_settings.tcl
 ROUTE_SETTINGS := flow/route_settings.tcl
 SDC := constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+
+# A flow script runs as it is for the two-lane bank. For the four-lane bank flow/lanes4_stage.tcl runs it and reads
+# flow/lanes4_settings.tcl after each settings file, and every stage hashes the four-lane settings and the updated kit.
+ifeq ($(BANK),lanes4)
+stage = STAGE_SCRIPT=$(2) $(1) flow/lanes4_stage.tcl
+SETTINGS += flow/lanes4_stage.tcl flow/lanes4_settings.tcl $(B)/kit_update/banned_cells.txt \
+  $(B)/kit_update/layer_rc.tcl $(B)/kit_update/rcx_patterns.rules
+else
+stage = $(1) $(2)
+endif
 
 .PHONY: synth floorplan pdn scan global place tree cts groute route repair final gds views power-sources signoff ci-flow check-floorplan model clean ci FORCE
 .DELETE_ON_ERROR:
@@ -82,42 +108,42 @@ $(B)/hash/final.sha: $(B)/8_1_repair.odb FORCE
 
 $(B)/1_synth.v: $(B)/hash/synth.sha
 	@mkdir -p $(B)/logs $(B)/reports
-	LANES=$(LANES) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(B)/logs/1_synth.log -c flow/synth.tcl
+	$(call stage,LANES=$(LANES) RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(B)/logs/1_synth.log -c,flow/synth.tcl)
 
 $(B)/2_floorplan.odb: $(B)/hash/floorplan.sha
-	$(OPENROAD) -log $(B)/logs/2_floorplan.log flow/floorplan.tcl
+	$(call stage,$(OPENROAD) -log $(B)/logs/2_floorplan.log,flow/floorplan.tcl)
 
 $(B)/3_pdn.odb: $(B)/hash/pdn.sha
-	$(OPENROAD) -log $(B)/logs/3_pdn.log flow/pdn.tcl
+	$(call stage,$(OPENROAD) -log $(B)/logs/3_pdn.log,flow/pdn.tcl)
 
 $(B)/4_scan.odb: $(B)/hash/scan.sha
-	$(OPENROAD) -log $(B)/logs/4_scan.log flow/scan.tcl
+	$(call stage,$(OPENROAD) -log $(B)/logs/4_scan.log,flow/scan.tcl)
 
 $(B)/5_1_global.odb: $(B)/hash/global.sha
-	$(OPENROAD) -log $(B)/logs/5_1_global.log flow/global_place.tcl
+	$(call stage,$(OPENROAD) -log $(B)/logs/5_1_global.log,flow/global_place.tcl)
 
 $(B)/5_place.odb: $(B)/hash/place.sha
-	$(OPENROAD) -log $(B)/logs/5_place.log flow/place.tcl
+	$(call stage,$(OPENROAD) -log $(B)/logs/5_place.log,flow/place.tcl)
 
 $(B)/6_1_tree.odb: $(B)/hash/tree.sha
-	$(OPENROAD_LATE) -log $(B)/logs/6_1_tree.log flow/clock_tree.tcl
+	$(call stage,$(OPENROAD_LATE) -log $(B)/logs/6_1_tree.log,flow/clock_tree.tcl)
 
 $(B)/6_cts.odb: $(B)/hash/cts.sha
-	$(OPENROAD_LATE) -log $(B)/logs/6_cts.log flow/cts.tcl
+	$(call stage,$(OPENROAD_LATE) -log $(B)/logs/6_cts.log,flow/cts.tcl)
 
 $(B)/7_groute.odb: $(B)/hash/groute.sha
-	$(OPENROAD_LATE) -log $(B)/logs/7_groute.log flow/global_route.tcl
+	$(call stage,$(OPENROAD_LATE) -log $(B)/logs/7_groute.log,flow/global_route.tcl)
 
 # Detailed routing is half the run. At 12 threads run R5 held 37 GB, and 8 leave room for a second job.
 $(B)/8_route.odb: $(B)/hash/route.sha
-	openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_route.log flow/detail_route.tcl
+	$(call stage,openroad -threads $(DETAIL_ROUTE_THREADS) -no_init -exit -log $(B)/logs/8_route.log,flow/detail_route.tcl)
 
 $(B)/8_1_repair.odb: $(B)/hash/repair.sha
-	$(OPENROAD_LATE) -log $(B)/logs/8_1_repair.log flow/route_repair.tcl
-	$(OPENROAD) -log $(B)/logs/8_1_swap.log flow/route_swap.tcl
+	$(call stage,$(OPENROAD_LATE) -log $(B)/logs/8_1_repair.log,flow/route_repair.tcl)
+	$(call stage,$(OPENROAD) -log $(B)/logs/8_1_swap.log,flow/route_swap.tcl)
 
 $(B)/6_final.odb: $(B)/hash/final.sha
-	$(OPENROAD_LATE) -log $(B)/logs/6_final.log flow/final.tcl
+	$(call stage,$(OPENROAD_LATE) -log $(B)/logs/6_final.log,flow/final.tcl)
 
 # GDS: the routed DEF streamed by the flow's merge utility with the kit's cell layouts. The SRAM macros have
 # no layout in the kit and stay empty cells.
@@ -164,8 +190,8 @@ define handoff_sdc
 	@mkdir -p $(1)/logs
 	rm -f $(1)/logs/check_handoff_sdc_*.txt; jobs=""; for mode in func shift; do for corner in SS TT FF; do \
 	  sdc=$(1)/views/$(DESIGN).$$mode.$$corner.sdc; \
-	  ( BUILD_DIR=$(1) MODE=$$mode CORNER=$$corner OUT=$$sdc openroad -threads 1 -no_init -exit \
-	      -log $(1)/logs/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl > /dev/null && \
+	  ( BUILD_DIR=$(1) MODE=$$mode CORNER=$$corner OUT=$$sdc $(call stage,openroad -threads 1 -no_init -exit \
+	      -log $(1)/logs/handoff_sdc_$${mode}_$$corner.log,flow/handoff_sdc.tcl) > /dev/null && \
 	    python3 scripts/check_handoff_sdc.py $(1) $$mode $$corner $$sdc \
 	      > $(1)/logs/check_handoff_sdc_$${mode}_$$corner.txt 2>&1 || { rm -f $$sdc; exit 1; } ) & jobs="$$jobs $$!"; \
 	done; done; \
@@ -178,7 +204,7 @@ $(B)/hash/views.sha: $(B)/6_final.odb FORCE
 	  $(ROUTE_SETTINGS))
 
 $(B)/views/$(DESIGN)_%.lib: $(B)/hash/views.sha
-	CORNER=$* $(OPENROAD) -log $(B)/logs/views_$*.log flow/views.tcl
+	CORNER=$* $(call stage,$(OPENROAD) -log $(B)/logs/views_$*.log,flow/views.tcl)
 
 # The Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group
 .PHONY: compare-model eco-compare-model
@@ -187,19 +213,39 @@ compare-model: $(B)/views/$(DESIGN)_SS.lib $(B)/views/$(DESIGN)_FF.lib
 
 # Supply entry points for the static IR run, from the power grid
 power-sources: $(B)/3_pdn.odb
-	ODB=$< $(OPENROAD) -log $(B)/logs/power_sources.log scripts/power_sources.tcl
+	ODB=$< $(call stage,$(OPENROAD) -log $(B)/logs/power_sources.log,scripts/power_sources.tcl)
 
 # Static drop of a database before routing, with the instance powers of an earlier sign-off run's power report
 IR_ODB ?= $(B)/5_place.odb
-IR_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+IR_POWER ?= build/signoff/$(LEVEL)/power/instances.tsv
 
 .PHONY: ir-estimate
 ir-estimate:
 	ODB=$(IR_ODB) POWER=$(IR_POWER) REPORT=$(B)/reports/ir_estimate.rpt $(OPENROAD) -log $(B)/logs/ir_estimate.log \
 	  scripts/ir_estimate.tcl
 
+ifeq ($(BANK),lanes4)
+# Own checks of the four-lane bank: the updated kit against the installed one, no banned cell in the final
+# database, the start utilisation and the SLVT share
+.PHONY: checks
+checks: $(B)/6_final.odb
+	python3 scripts/kit_update.py --check-only $(B)/kit_update
+	ODB=$(B)/6_final.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_banned.log,scripts/check_banned_cells.tcl)
+	STAGE=start ODB=$(B)/2_floorplan.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_start.log,scripts/check_targets.tcl)
+	STAGE=final ODB=$(B)/6_final.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_final.log,scripts/check_targets.tcl)
+
+# Sign-off of the four-lane bank: the flow to GDS, the views, the supply entry points as committed, the scan shift,
+# the own checks and the whole sign-off run
+signoff: $(B)/6_final.gds views
+	$(MAKE) power-sources
+	git ls-files --error-unmatch signoff/$(LEVEL).power.toml
+	git diff --exit-code signoff/$(LEVEL).power.toml
+	$(MAKE) scan-shift
+	$(MAKE) checks
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+else
 # Sign-off from a clean checkout: the flow to GDS, the views, the project's own checks and the whole sign-off run,
-# then the same for the late update's ECO on the frozen database
+# then the same for the late update's ECO on the frozen database, and last the four-lane bank's sign-off
 signoff: $(B)/6_final.gds views
 	$(MAKE) power-sources
 	git diff --exit-code signoff/$(DESIGN).power.toml
@@ -209,15 +255,36 @@ signoff: $(B)/6_final.gds views
 	STAGE=final ODB=$(B)/6_final.odb $(OPENROAD) -log $(B)/logs/check_final.log scripts/check_targets.tcl
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
+	$(MAKE) lanes4-signoff
+
+# Release 1.1's two-lane netlist: synthesis of the two-lane bank must give the same file, byte for byte
+.PHONY: netlist-check
+netlist-check: $(B)/1_synth.v
+	@expected=$$(cut -d' ' -f1 flow/release_1_1_netlist.sha256); actual=$$(sha256sum < $< | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then \
+	  echo "PASS $< is release 1.1's two-lane netlist, sha256 $$actual"; \
+	else \
+	  echo "FAIL $< has sha256 $$actual, release 1.1's two-lane netlist has $$expected"; exit 1; \
+	fi
+endif
+
+# Any target of the four-lane bank, in its own build folder
+lanes4-%:
+	$(MAKE) BANK=lanes4 BUILD_DIR=$(LANES4_BUILD_DIR) $*
 
 # CI: the flow through global placement, its checks in both modes, and the floorplan and scan targets
+# For the four-lane bank also the start utilisation and no banned cell after synthesis and port buffering
 ci-flow: $(B)/5_1_global.odb
-	MODE=func ODB=$< $(OPENROAD) -log $(B)/logs/check_func.log flow/check_flow.tcl
-	MODE=shift ODB=$< $(OPENROAD) -log $(B)/logs/check_shift.log flow/check_flow.tcl
-	ODB=$< $(OPENROAD) -log $(B)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	MODE=func ODB=$< $(call stage,$(OPENROAD) -log $(B)/logs/check_func.log,flow/check_flow.tcl)
+	MODE=shift ODB=$< $(call stage,$(OPENROAD) -log $(B)/logs/check_shift.log,flow/check_flow.tcl)
+	ODB=$< $(call stage,$(OPENROAD) -log $(B)/logs/check_floorplan.log,scripts/check_floorplan.tcl)
+ifeq ($(BANK),lanes4)
+	STAGE=start ODB=$(B)/2_floorplan.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_start.log,scripts/check_targets.tcl)
+	ODB=$< $(call stage,$(OPENROAD) -log $(B)/logs/check_banned.log,scripts/check_banned_cells.tcl)
+endif
 
 check-floorplan:
-	ODB=$(or $(ODB),$(B)/5_place.odb) $(OPENROAD) -log $(B)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	ODB=$(or $(ODB),$(B)/5_place.odb) $(call stage,$(OPENROAD) -log $(B)/logs/check_floorplan.log,scripts/check_floorplan.tcl)
 
 model:
 	$(MAKE) -C model model
@@ -225,28 +292,49 @@ model:
 clean:
 	rm -rf $(B)
 
-# CI, the README's test command: model tests, the four-state check, the bench and its mutants by sign-off,
-# the flow through global placement with its checks, and the early sign-off of the placed database
+# CI, the README's test command: model tests, the four-state check, the two-lane netlist against release 1.1's,
+# the bench, its coverage and mutants by sign-off for both banks, the four-lane flow through global placement with
+# its checks, and the early sign-off of its placed database
 
-# The flow and the bench checks run side by side (4 threads and 8 jobs), and each one's failure fails CI.
+# The four-lane flow to global placement (4 threads), the two-lane synthesis and both banks' bench checks
+# (CI_JOBS each) run side by side, then the four-lane flow checks beside the early sign-off. Each one's failure
+# fails CI.
+CI_JOBS ?= 5
+LANES4_LOGS := $(LANES4_BUILD_DIR)/logs
+
 ci:
 	python3 model/run_tests.py
 	@echo "CI: model tests passed"
 	bash scripts/four_state_sim.sh
 	@echo "CI: four-state simulation passed"
-	@mkdir -p $(B)/logs
-	$(MAKE) ci-flow > $(B)/logs/ci_flow.log 2>&1 & flow=$$!; \
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/ci; checks=$$?; \
+	@mkdir -p $(B)/logs $(LANES4_LOGS)
+	$(MAKE) lanes4-global > $(LANES4_LOGS)/ci_flow.log 2>&1 & flow=$$!; \
+	$(MAKE) netlist-check > $(B)/logs/ci_netlist.log 2>&1 & netlist=$$!; \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	  --out build/signoff/ci > $(B)/logs/ci_bench.log 2>&1 & bench=$$!; \
+	signoff run signoff/$(DESIGN)_lanes4.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	  --out build/signoff/ci_lanes4 > $(LANES4_LOGS)/ci_bench.log 2>&1 & bench_lanes4=$$!; \
+	wait $$bench; checks=$$?; wait $$bench_lanes4; checks_lanes4=$$?; wait $$netlist; same=$$?; \
 	wait $$flow; built=$$?; \
-	cat $(B)/logs/ci_flow.log; \
-	echo "CI: bench checks exit $$checks, flow through global placement exit $$built"; \
-	test $$checks -eq 0 && test $$built -eq 0
-	signoff run signoff/$(DESIGN).toml --early $(B)/5_1_global.odb -j $(SIGNOFF_JOBS)
-	@echo "CI: early sign-off of the globally placed database passed"
+	cat $(B)/logs/ci_bench.log $(LANES4_LOGS)/ci_bench.log $(B)/logs/ci_netlist.log $(LANES4_LOGS)/ci_flow.log; \
+	echo "CI: bench checks exit $$checks (two lanes) and $$checks_lanes4 (four lanes), two-lane netlist check" \
+	  "exit $$same, four-lane flow to global placement exit $$built"; \
+	test $$checks -eq 0 && test $$checks_lanes4 -eq 0 && test $$same -eq 0 && test $$built -eq 0
+	$(MAKE) lanes4-ci-flow > $(LANES4_LOGS)/ci_checks.log 2>&1 & flow_checks=$$!; \
+	signoff run signoff/$(DESIGN)_lanes4.toml --early $(LANES4_BUILD_DIR)/5_1_global.odb -j $(SIGNOFF_JOBS); \
+	early=$$?; wait $$flow_checks; checked=$$?; \
+	cat $(LANES4_LOGS)/ci_checks.log; \
+	echo "CI: four-lane early sign-off exit $$early, flow and floorplan checks exit $$checked"; \
+	test $$early -eq 0 && test $$checked -eq 0
+	@echo "CI: four-lane flow checks and early sign-off of the globally placed database passed"
 
 # The late kit update and its ECO on the frozen routed database
 include flow/eco.mk
+
+ifeq ($(BANK),lanes4)
+# The four-lane bank is synthesised on the updated kit, so synthesis waits for it.
+$(B)/hash/synth.sha: $(KIT_UPDATE)
+endif
 
 # Scan shift simulation of a gate-level netlist, by default the final one
 NETLIST ?= $(B)/6_final.v

@@ -1,5 +1,5 @@
 # Static drop of a placed or routed database before sign-off, from a list of instance powers and the bump plan
-# in signoff/lopburi_bank.power.toml
+# in signoff/lopburi_bank.power.toml (or the settings' power_file)
 source flow/settings.tcl
 
 set supply_volts 0.7
@@ -99,7 +99,10 @@ utl::info FLW 63 "power: [format %.2f [expr {1e3 * $applied}]] mW on the databas
   included ([format %.2f [expr {1e3 * $total_listed}]] mW listed), $missing cells without a figure"
 
 # Supply entry points
-set toml [open signoff/lopburi_bank.power.toml]
+if {![info exists power_file]} {
+  set power_file signoff/lopburi_bank.power.toml
+}
+set toml [open $power_file]
 set net ""
 set sources {VDD {} VSS {}}
 foreach line [split [read $toml] "\n"] {
@@ -111,7 +114,7 @@ foreach line [split [read $toml] "\n"] {
 close $toml
 foreach supply {VDD VSS} {
   if {![llength [dict get $sources $supply]]} {
-    utl::error FLW 64 "no entry point for $supply in signoff/lopburi_bank.power.toml"
+    utl::error FLW 64 "no entry point for $supply in $power_file"
   }
 }
 

@@ -92,7 +92,7 @@ which took 17.8 ps of it, and no banned cell was in use.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulation, bench, coverage and mutants by sign-off, the flow through global placement with its floorplan and scan checks, and the early sign-off |
+| `make ci` | the test command: model tests, four-state simulation, the two-lane netlist against release 1.1's, bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
 | `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, a late and an early Liberty model for each of SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
 | `make compare-model` | the late and early Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group and port, failing beyond 5 ps of optimism (`eco-compare-model` for the ECO'd bank) |
@@ -100,9 +100,20 @@ which took 17.8 ps of it, and no banned cell was in use.
 | `make eco` | the update's ECO on the frozen routed database, to `build/lopburi_bank/eco/` |
 | `make eco-views` | the same views of the ECO'd bank, in `build/lopburi_bank/eco/views/` |
 | `make eco-signoff` | the ECO, its views, its own checks and the whole `signoff run` of `signoff/lopburi_bank-eco.toml` |
-| `make signoff` | the flow to GDS and the views, the project's own checks and the whole `signoff run`, then `make eco-signoff` |
+| `make signoff` | the flow to GDS and the views, the project's own checks and the whole `signoff run`, then `make eco-signoff` and `make lanes4-signoff` |
+| `make netlist-check` | synthesises the two-lane bank and fails unless the netlist's sha256 is release 1.1's (`flow/release_1_1_netlist.sha256`) |
+| `make lanes4-<target>` | any target above for the four-lane bank (the same as `make BANK=lanes4 BUILD_DIR=build/lopburi_bank_lanes4 <target>`), for example `lanes4-kit-update`, `lanes4-place`, `lanes4-gds`, `lanes4-views` |
+| `make lanes4-checks` | the four-lane bank's own checks: the updated kit against the installed one, no banned cell in the final database, start utilisation and SLVT share |
+| `make lanes4-signoff` | the four-lane flow to GDS and the views, its supply entry points as committed, the scan shift, its own checks and the whole `signoff run` of `signoff/lopburi_bank_lanes4.toml` |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make model` | the Murphi model checks (Debian package rumur; outside CI) |
+
+The four-lane bank (LANES = 4, sign-off level `lopburi_bank_lanes4`) has the same top, ports, constraints and
+stage scripts, and is built on the late kit update from synthesis on, in `build/lopburi_bank_lanes4/`.
+`flow/lanes4_stage.tcl` runs each stage script and reads `flow/lanes4_settings.tcl` after every settings file it
+reads. Those settings make the update's banned cells dont-use in synthesis and every repair, take the updated layer RC
+(M1 to M7 capacitance x1.1) for placement, the tree and routing and the updated rules for extraction, and size the
+decode block from the four lanes and the erasure map. The two-lane bank's stages, commands and hashes are unchanged.
 
 A stage is rebuilt when the content of its inputs changes. `make ci` took 23 to 27
 minutes while the flow and the bench checks ran one after the other. With the two side
@@ -129,6 +140,7 @@ on a bad input:
 | check | bad input and what it printed |
 |---|---|
 | `flow/check_flow.tcl` (names, unconstrained endpoints, macros, supplies) | an SDC line naming `no_such_port`: `FAIL constraints: [WARNING STA-0366] port 'no_such_port' not found`, exit 1 |
+| `make netlist-check` (the two-lane netlist is release 1.1's, by sha256) | a line appended to the netlist: `FAIL build/lopburi_bank/1_synth.v has sha256 f1bb5416..., release 1.1's two-lane netlist has 72fc8e44...`; a changed and an empty hash file: both FAIL, exit 1 |
 | `scripts/check_floorplan.tcl` (frozen outline, utilisation, keep-outs, pin sides, orientation, chains, layers) | column 5 flipped to MX: `column 5 is in MX`; a die widened to 706 µm: `FAIL die 0.000 0.000 706.050 141.062 um is not the frozen 0 0 523.80 104.76`, exit 1 |
 | `scripts/check_targets.tcl` (SLVT share at most 32%, start utilisation 48%) | the placed database given as the start: `FAIL start utilisation 50.33% is not 48.0% within 0.5`; two cells in five swapped to SLVT: `FAIL SLVT share 40.00% is over 32.0%`, exit 1 |
 | `scripts/scan_shift_sim` (every chain shifts at its length and parity, scan enable reaches every scan flop and gate, macros idle) | one chain link cut: `trace reaches an unconnected pin after 416 flops`; two flops swapped: `order departs from the report at flop 100`; an `SE` pin tied low and a macro enable on `scan_en`: three failures, exit 1 |
@@ -191,6 +203,14 @@ that the sign-off runs do not show:
   section Writes and drops). At LANES = 2 the buffer never holds more than two entries (a
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
+- The four-lane bank has no frozen outline yet. `scripts/check_floorplan.tcl` prints its outline as NOT CHECKED
+  and holds it only to the 5:1 ratio and the utilisation range, and `scripts/check_targets.tcl` holds the start
+  utilisation to 48%. `signoff/lopburi_bank_lanes4.power.toml` follows that outline (`make lanes4-power-sources`),
+  and `make lanes4-signoff` fails while the committed file differs from the grid.
+- The four-lane decode block is sized from the four lanes and the whole erasure map unit, because the update buffer
+  has no module of its own in the synthesis report. The map control's area is therefore counted in the block too.
+- The four-lane bank uses the two-lane bank's grid (M8 pitch and widths included), and its four-state simulation
+  is not run (`scripts/four_state_sim.sh` runs at LANES = 2).
 - The supply entry points are an assumed bump plan (doc/integration.rst, section Supply).
 - The Liberty models' clock-to-output delays are 0.4 to 4.6 ps earlier than flat timing
   (optimistic for chip setup by at most 4.4 ps, at `rsp_data[511]` at FF), because the
