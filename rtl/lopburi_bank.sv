@@ -154,8 +154,9 @@ module lopburi_bank
   // -------------------------------------------------------------------------------------------------------------
 
   logic         bubble_request;
-  logic         entry_taken;
-  logic         entry_freed;
+  logic         write_ready;
+  logic         insert_allocates;
+  logic         insert_keeps_written;
   logic         mark_waiting;
   logic         drd_read;
   logic [7:0]   drd_row;
@@ -183,8 +184,9 @@ module lopburi_bank
     .cmd_data       (cmd_data),
     .cmd_fill       (cmd_fill),
     .bubble_request (bubble_request),
-    .entry_taken    (entry_taken),
-    .entry_freed    (entry_freed),
+    .write_ready          (write_ready),
+    .insert_allocates     (insert_allocates),
+    .insert_keeps_written (insert_keeps_written),
     .mark_waiting   (mark_waiting),
     .drd_read       (drd_read),
     .drd_row        (drd_row),
@@ -301,8 +303,9 @@ module lopburi_bank
     .init_active      (init_active),
     .init_row         (init_row),
     .bubble_request   (bubble_request),
-    .entry_taken      (entry_taken),
-    .entry_freed      (entry_freed),
+    .write_ready          (write_ready),
+    .insert_allocates     (insert_allocates),
+    .insert_keeps_written (insert_keeps_written),
     .mark_waiting     (mark_waiting),
     .pre_valid        (pre_valid),
     .pre_row          (pre_row),

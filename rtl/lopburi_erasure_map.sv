@@ -18,8 +18,9 @@ module lopburi_erasure_map
   input  logic       init_active,
   input  logic [7:0] init_row,
   output logic       bubble_request,
-  output wire        entry_taken,
-  output wire        entry_freed,
+  output wire        write_ready,
+  output wire        insert_allocates,
+  output wire        insert_keeps_written,
   output wire        mark_waiting,
 
   // decode block
@@ -608,8 +609,6 @@ module lopburi_erasure_map
   // one of each. The two ports are nets with no driver at LANES = 2, where the request ignores them: a driver
   // there, even a constant, changes the mapping of this module and so the two-lane netlist.
   if (LANES == 4) begin : g_entry_count
-    logic [GENERAL-1:0] taken;
-    logic [GENERAL-1:0] freed;
     logic               mark_waiting_q;
 
     always_ff @(posedge clk) begin
@@ -622,15 +621,50 @@ module lopburi_erasure_map
 
     assign mark_waiting = mark_waiting_q;
 
+    // The accept stage needs the change in free general entries at this edge early, and the insert row's mux and
+    // match would put the whole buffer ahead of it. So each source row is matched on its own, from registers
+    // only, and the accept stage adds the slot: a general entry is written when the slot is free and write_ready
+    // holds, the insert takes a general entry when it allocates one, and it keeps the written entry when it
+    // updates the entry that the write releases.
+    logic [ENTRIES-1:0] decision_match;
+    logic [ENTRIES-1:0] command_match;
+    logic [ENTRIES-1:0] rewrite_match;
+    logic [HISTORY-1:0] rewrite_written;
+
+    always_comb begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        decision_match[i] = entry_valid[i] && (entry_row[i] == decision_row);
+        command_match[i] = entry_valid[i] && (entry_row[i] == command_row);
+        rewrite_match[i] = entry_valid[i] && (entry_row[i] == rewrite_row[EXTRA + 1]);
+      end
+      for (int j = 0; j < HISTORY; j++) begin
+        rewrite_written[j] = history_valid[j] && (history_row[j] == rewrite_row[EXTRA + 1]);
+      end
+    end
+
+    assign write_ready = !command_wait && !entry_valid[FIRMWARE] && (|entry_valid[GENERAL-1:0]);
+    assign insert_allocates = insert_decision ? !(|decision_match)
+                            : (!insert_command && insert_rewrite && !(|rewrite_match) && !(|rewrite_written));
+    assign insert_keeps_written = insert_decision ? (|(decision_match[GENERAL-1:0] & write_pick[GENERAL-1:0]))
+                                : (insert_command && (|(command_match[GENERAL-1:0] & write_pick[GENERAL-1:0])));
+
+    // The early terms give the same change as the buffer's own next state.
+    logic [GENERAL-1:0] taken;
+    logic [GENERAL-1:0] freed;
+    logic               written;
+    logic               held;
+
     assign taken = entry_valid_next[GENERAL-1:0] & ~entry_valid[GENERAL-1:0];
     assign freed = entry_valid[GENERAL-1:0] & ~entry_valid_next[GENERAL-1:0];
-    assign entry_taken = |taken;
-    assign entry_freed = |freed;
+    assign written = free_slot && write_ready;
+    assign held = insert_allocates || (insert_keeps_written && written);
 
     always_ff @(posedge clk) begin
       if (!rst) begin
         assert (!count_dropped_now);
         assert ($countones(taken) <= 1 && $countones(freed) <= 1);
+        assert (written == (write_now && !write_pick[FIRMWARE]));
+        assert ((int'(written) - int'(held)) == ($countones(freed) - $countones(taken)));
       end
     end
   end

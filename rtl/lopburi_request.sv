@@ -20,8 +20,9 @@ module lopburi_request
 
   // data array and map
   input  logic         bubble_request,
-  input  logic         entry_taken,
-  input  logic         entry_freed,
+  input  logic         write_ready,
+  input  logic         insert_allocates,
+  input  logic         insert_keeps_written,
   input  logic         mark_waiting,
   output logic         drd_read,
   output logic [7:0]   drd_row,
@@ -260,7 +261,7 @@ module lopburi_request
     // insert edge t+8, whatever its op. cmd_ready is registered at edge e for a command sampled at e+1, so the
     // free entries and the commands in flight after edge e are worked out in the cycle before it, like the room
     // above. We keep their difference (spare) as a thermometer, bit k set while more than k entries are spare, and
-    // step it by the commands accepted and inserting at the edge and by the map's entry taken or freed at it.
+    // step it by the commands accepted and inserting at the edge and by the map's entries written and held at it.
     // When no entry is spare, cmd_ready stays low until the queue is empty, so that an issue slot without a read
     // follows in which the map can write an entry. Bubbles need no entry and are taken regardless.
     localparam int GENERAL = map_general_entries(LANES);
@@ -270,6 +271,8 @@ module lopburi_request
     logic [GENERAL-1:0] spare_with;
     logic [4:0]         insert_stage;
     logic               inserting;
+    logic               entry_written;
+    logic               entry_held;
     int                 step;
     logic               spare_ok_without;
     logic               spare_ok_with;
@@ -279,6 +282,7 @@ module lopburi_request
     logic               hold_with;
     logic               ready_without;
     logic               ready_with;
+
     // insert edge of the command issued at t, from its DRD stage at t+3
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -291,8 +295,11 @@ module lopburi_request
     assign inserting = insert_stage[4];
 
     // Without an accept the spare count changes by the command inserting at this edge, which leaves the count,
-    // and by the entries that the map frees and takes at it. An accept takes one more.
-    assign step = int'(inserting) + int'(entry_freed) - int'(entry_taken);
+    // by a general entry that the map writes in a slot without a read, and by one that the insert holds. An accept
+    // takes one more.
+    assign entry_written = !drd_read && !init_active && write_ready;
+    assign entry_held = insert_allocates || (insert_keeps_written && entry_written);
+    assign step = int'(inserting) + int'(entry_written) - int'(entry_held);
 
     always_comb begin
       case (step)
