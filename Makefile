@@ -268,6 +268,11 @@ netlist-check: $(B)/1_synth.v
 	fi
 endif
 
+# The two-lane bank's review and cover benches on the four-lane RTL (listed in tb/pending while they fail)
+.PHONY: lanes4-locked-benches
+lanes4-locked-benches:
+	bash scripts/locked_benches.sh
+
 # Any target of the four-lane bank, in its own build folder
 lanes4-%:
 	$(MAKE) BANK=lanes4 BUILD_DIR=$(LANES4_BUILD_DIR) $*

@@ -527,8 +527,35 @@ A mark change or a firmware entry still asks for a bubble, and at LANES = 4 ever
 chance to accept goes to one while a mark change waits (rule 4 of Issue slots). Rows that keep
 changing across many rows cost free slots: with a failed macro, each row until it is
 marked, and with marking disabled (threshold 0) each row until its count saturates at
-255. The four-lane bench measures the read rate in both cases. ``lopburi_erasure_map``
-asserts at LANES = 4 that no update is ever dropped.
+255. The four-lane bench (``tb/lopburi_lanes4_tb.sv``, on the RTL of commit 368c99e)
+measured these rates under READ hits at full rate over all 256 rows:
+
+=====================================================  ==========  ============  =========
+case                                                   READ hits   cycles        GB/s
+=====================================================  ==========  ============  =========
+failed macro, threshold 2 (every row marks)            3,512       4,110         60.2
+failed macro, threshold 0 (no row marks, 163 of 256    66,512      129,377       36.2
+rows reached a count of 255)
+two failed macros in one row                           2,000       2,000         70.4
+corrections alternating between the ways of a row      3,000       3,000         70.4
+=====================================================  ==========  ============  =========
+
+In every run ``CNT_DROPPED`` stayed 0 and each row's entry was the one the rules give
+(marked at the failed position at threshold 2, the exact count at threshold 0). The last
+two cases never hold ``cmd_ready`` low. ``lopburi_erasure_map`` asserts at LANES = 4 that
+no update is ever dropped, and ``lopburi_request`` that the free general entries never
+fall below the commands in flight.
+
+The buffer bound check of ``make model`` also goes through every sequence of edges that
+the four-lane rules allow (commands accepted or not at every edge, tag-writing commands
+that block a slot, bubbles, idle slots, firmware reads with and without a change), takes
+every insert as a new row and applies the reservation. With eleven general entries it
+explores 466,046 states and finds at most eight entries held, no update dropped and the
+free entries never below the commands in flight, and a row that changes under reads at
+full rate is never throttled. With ten entries that row is throttled at 19 of 200 edges,
+without the reservation an update is dropped after 21 edges, and with a firmware read's
+rewrite in a general entry the free entries fall below the commands in flight after 12
+edges. Eleven is the smallest number that passes.
 
 Neither lane count drops an update under these rules, so ``CNT_DROPPED`` stays 0. The
 register and its event are kept as a check, and the rest of this section says what they
@@ -712,11 +739,14 @@ LANES sets the number of decode lanes and takes the value 2 or 4. Four codewords
 decoded per sector, so four lanes take one each and two lanes take two each in
 consecutive cycles. Three lanes cannot split four codewords evenly. One lane would
 take two codewords while the other two idle, which costs the issue rate and latency of
-two lanes with the area of three. The bank is built with LANES = 2, the default of
-``lopburi_bank``, and LANES = 4 remains an accepted alternative.
+two lanes with the area of three. Two banks are built from the same RTL. The two-lane
+bank (``lopburi_bank``, LANES = 2, the default) is the released one. The four-lane bank
+(sign-off level ``lopburi_bank_lanes4``) is the same top compiled with the define
+``LOPBURI_LANES=4``, which sets the default of LANES, and it is built on the late kit
+update from synthesis on (see Threshold voltage and kit update).
 
 ==============================  ==============================  =======================
-quantity                        LANES = 2 (built)               LANES = 4
+quantity                        LANES = 2                       LANES = 4
 ==============================  ==============================  =======================
 commands issue                  at most one every other cycle   up to one a cycle
 ``cmd_ready``                   never high at two edges in a    may be high every cycle
@@ -1113,6 +1143,46 @@ comparison: at 10.8 µm the erasure map dropped 23.1 mV, and four cuts a layer i
 to M8 stacks instead of two gave 16.8 mV. Wider M9 straps (2.0 µm) gained little
 (21.7 mV at the 10.8 µm pitch). Sign-off on run R6's routed design, at 154.2 mW, measured 14.3 mV
 (2.04%) on VDD at the erasure map and 10.2 mV (1.46%) on VSS.
+
+Four-lane bank
+--------------
+
+The four-lane bank reads the data, tag and map macros in every cycle instead of every
+other, so its grid was checked again from its own workload power before the RTL freeze.
+The estimate scaled from the two-lane bank, with the macros' power doubled, gave about
+21 to 22 mV. We measured instead. ``scripts/workload_activity.py`` simulates the
+workload run of the main bench on the netlist of a placed four-lane database with the
+kit's cell models and dumps 3,000 cycles of READ hits at full rate, and
+``scripts/workload_power.tcl`` reads that activity (every cell pin annotated) with the
+typical Liberty and placement parasitics and writes the instance powers for
+``scripts/ir_estimate.tcl``. On the four-lane database after the tree, hold repair and
+global routing (run L2) the bank draws 167.3 mW with the specification's macro figures
+(111.3 mW measured, 56 mW added), against 154.2 mW for the two-lane bank in R7. The
+macros' own models draw 67.9 mW, about what they drew at half the read rate (68.5 mW in
+R5), so the macros' activity adds little, and the logic and tree add 13 mW.
+
+The same grid then drops 15.3 mV (2.18%) on VDD at the erasure map and 11.2 mV (1.60%)
+on VSS at column 19's macro, with at most 9.1 mV in the logic. That leaves 5.7 mV of the
+21 mV limit, more than the 2 mV reserve, so the four-lane bank keeps the two-lane grid
+and its share-out:
+
+============================================  ==============  ==============
+part                                          two-lane (mV)   four-lane (mV)
+============================================  ==============  ==============
+M8 along the strip, to the midpoint between   1.4             1.5
+bumps
+M8 at a strip end, past the last bump         2.9             3.1
+M9 from an entry point to the M8 straps       2 to 3          2 to 3
+M5 to M8 stack over the erasure map           5.2             5.3
+M5 strap, rails and stacks in the logic       under 1         under 1
+measured at the erasure map (estimate)        14.6 (R6)       15.3 (L2)
+reserve beyond the measured drop              6.4             5.7
+limit                                         21              21
+============================================  ==============  ==============
+
+The four-lane rows follow the two-lane ones scaled by the current, since the grid is the
+same. The map's stack carries 5.8 mA in both banks, because the map's own model draws
+about 3 mW either way. Run L3's sign-off gives the routed figure.
 
 Supply entry points
 -------------------

@@ -181,8 +181,10 @@ on a bad input:
 
 ## Open items
 
-Nothing stands in `signoff/pending`, and there is no `tb/pending`. These are open or are weaknesses
-that the sign-off runs do not show:
+The open items are listed in `tb/pending`, the one list the locked testbench allows. It holds two rows of the
+project's own, both for the four-lane bank: the two-lane bank's review and cover benches fail at LANES = 4
+(`make lanes4-locked-benches`), because they state the two-lane buffer and accept timing. Nothing in it concerns
+the two-lane bank. These are open or are weaknesses that the sign-off runs do not show:
 
 - The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
   registers within a region spread over 25 to 49 ps (R6's tree, unchanged in R7 and E1).
