@@ -5,14 +5,16 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and
 recomputing its budgets. Each finding below was shown with a failing case and fixed in
 the plan, and the specification carries the fix as built. A finding is closed only when
-the test or run named for it has passed on the design as built (LANES = 2). Until then
+the test or run named for it has passed on the design as built (LANES = 2, and LANES = 4 for items 22 to 27). Until then
 it is pending.
 
 Items 11 to 16 were worked through later, against the RTL as built, and were found
 already handled by it. The specification now states each rule and its reason, and the
 tests named for them are the review bench's cases. Items 17 to 21 concern the clock tree
 and the power grid, and were worked through after run R5. Their fixes are in the
-specification, run R6 covers items 17 to 20 and run E1 item 21.
+specification, run R6 covers items 17 to 20 and run E1 item 21. Items 22 to 27 concern
+the four-lane bank and were worked through on its plan before its RTL. Runs L2 and L3
+cover them, with the benches run at LANES = 4.
 
 Bench runs are named by their ``+test=`` argument, and every one passes at LANES = 2.
 The Murphi models and the update buffer's bound are checked by ``make model``, and every
@@ -314,6 +316,72 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - closed by run E1. After the late update the drop is 14.3 mV (2.04%) on VDD and
        10.4 mV (1.49%) on VSS at 154.7 mW, against 14.3 and 10.2 mV at 154.2 mW before
        it (run R7), so 6.7 mV of the 21 mV limit is left
+   * - 22
+     - Four-lane bank: the update buffer's search was put inside the one-cycle mark
+       loop. An eleven-entry search (row compare, eleven-way select, merge) adds about
+       six gate levels to a loop that had +31.3 ps at placement in the two-lane bank.
+     - serious
+     - The released view structure is kept. The buffer, the write history and the DRD
+       copy are searched in PRE and registered, and DEC chooses only between its own
+       last decision and that register.
+     - the mark loop's placed slack at SS with the updated RC, run L3, and its routed
+       slack in L3's sign-off
+     - closed at placement: +107.2 ps from the decision registers (L3, to the bubble
+       request), the paths that close the loop into the decision registers +117 ps
+   * - 23
+     - Four-lane bank: a buffer of the reads in flight plus one (ten entries) throttles
+       a single row that keeps changing, such as corrections alternating between the
+       ways of a row, at one lost cycle in ten. The plan's claim that bubbles stop once
+       rows are marked is false at threshold 0, where no row marks.
+     - serious
+     - Eleven general entries beside the firmware entry. The read rate with a failed
+       macro is measured for rows that mark and rows that never mark, with no target.
+     - locked bench run ``failed_macro`` at LANES = 4; four-lane bench runs
+       ``two_macros``, ``alternating``, ``failed_macro`` and ``failed_macro_off``; the
+       four-lane buffer search of ``make model``
+     - closed. All pass at LANES = 4. The single changing row keeps 70.4 GB/s with no
+       lost cycle, a failed macro gives 60.2 GB/s at threshold 2 and 36.2 GB/s at
+       threshold 0, and the search throttles that row with ten entries and not with
+       eleven
+   * - 24
+     - Four-lane bank: the grid was kept although the macros are read every cycle.
+       Scaling R7 by the macros' activity gives about 20.6 mV, and with the logic's
+       power doubled about 22.5 mV, over the 21 mV limit.
+     - serious
+     - The grid is checked again from the four-lane workload power by an IR analysis of
+       the placed design before the freeze, keeping 2 mV in reserve.
+     - the IR estimate on the four-lane database after the tree and global routing
+       (run L2) and sign-off's ir check on the routed bank (run L3)
+     - closed before routing: 15.3 mV (2.18%) on VDD and 11.2 mV on VSS at 167.3 mW
+       measured with the workload's activity, so the grid is kept with 5.7 mV left.
+       The macros' models draw about the same at either read rate, which the scaling
+       missed
+   * - 25
+     - Four-lane bank: a throttle bubble put into the queue delays the commands
+       accepted after it. A WRITE at 0, READs at 1 to 3, a bubble taken at 4 and a
+       READ at 5 give the READ a latency of 12 where 11 is due.
+     - minor
+     - The throttle holds ``cmd_ready`` low until the issue queue is empty, so no
+       accepted command is delayed.
+     - locked bench runs ``mixed`` (three seeds) and ``latency`` at LANES = 4, which
+       check each latency exactly
+     - closed. Both pass at LANES = 4
+   * - 26
+     - The plan counted 640 syndrome bits a cycle into the decode block. Four codewords
+       give 16 syndromes of 8 bits, 128 bits, and 640 are the received symbol bits.
+     - minor
+     - The plan's figure is corrected to 128 bits summed from both halves, with the
+       values and positions of four codewords going back out to the 20 columns.
+     - the four-lane floorplan and placement, run L3
+     - closed. The specification never used the wrong figure
+   * - 27
+     - The plan's clock tree list for the four-lane bank left out the decode block's
+       own tap, one of the released tree's branches.
+     - minor
+     - Added: a tap for each column pair, the decode block and the west end.
+     - the tree's latency by region, run L3
+     - closed. The decode block's tap serves 1,127 registers at a mean of 500.0 ps at
+       SS, within 25 ps of every other region
 
 The review also recomputed the following and found them within budget: the outline
 against the macro sizes and the pin count of each edge, the tag path, the address

@@ -827,6 +827,37 @@ The core is placed at (1.08, 1.08) in the die, and the starting utilisation is 2
 core. After the freeze an RTL change needs a reason from a report, a review or a failing
 test, and its commit message cites it.
 
+Four-lane bank
+--------------
+
+The four-lane bank's outline is derived the same way from its own netlist, synthesised
+with the late update's banned cells as dont-use:
+
+==================================================  ======  ============  ==========
+item                                                count   size (µm)     area (µm²)
+==================================================  ======  ============  ==========
+macros, as above                                    22                    15,952.0
+standard cells, synthesis of the frozen RTL         74,687                10,612.0
+total                                                                     26,564.0
+==================================================  ======  ============  ==========
+
+The core needs 26,564.0 / 0.48 = 55,341.7 µm², which gives a die height of 106.51 µm, a
+core height of 104.35 µm, rounded to 386 rows (104.22 µm), and a die of 5 × 106.38 µm.
+The four-lane RTL is frozen at commit aedc04c, and with it the outline:
+
+=========  ==============  ===============  ==========
+outline    width (µm)      height (µm)      area (µm²)
+=========  ==============  ===============  ==========
+die        531.90          106.38           56,583
+core       529.74          104.22           55,210
+=========  ==============  ===============  ==========
+
+The core is placed at (1.08, 1.08) in the die, and the starting utilisation is 26,564.0 /
+55,209.5 = 48.1%. The arrangement below is the two-lane bank's. The decode block is sized
+from the four lanes and the erasure map control, whose update buffer has no module of its
+own (2,564 µm² at 65%), and spans 280.9 to 338.5 µm along the core, 57.6 µm against the
+two-lane bank's 43.3 µm (1,134 µm² of lanes alone).
+
 Arrangement
 -----------
 
