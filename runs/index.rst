@@ -90,6 +90,18 @@ F4    2026-12-22  1ee0bed          2      release        +35.1     0        +1.9
                                           bank +17.3
                                           setup, +2.6
                                           hold)
+U1    2026-12-22  1c907a7          2      two-lane       ..        ..       ..      ..        ..       ..          ..        ..
+                                          synthesis and
+                                          global
+                                          placement on
+                                          release 1.1's
+                                          folder
+L1    2026-12-22  34a476d          4      placement      -15.8     -319     ..      ..        ..       11,925      75,596    50.8
+                  (LANES by
+                  parameter)
+L2    2026-12-22  L1's placement   4      global route   -1.2      -1       +9.3    0         ..       ..          ..        ..
+                                          (after the
+                                          tree +5.1)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -132,6 +144,11 @@ Records:
 * ``f4_release_1_1_empty_folder.rst`` (F4): release 1.1's tag built whole from an empty
   build folder, both banks SIGNOFF PASS, with times by stage and the figures against R7,
   E1 and F3, and a probe of the ECO's replacement branch that was stopped.
+* ``u1_two_lane_unchanged.rst`` (U1): the two-lane bank after the four-lane RTL and flow,
+  its netlist byte for byte release 1.1's and no stage redone.
+* ``l1_l2_four_lane_probes.rst`` (L1, L2): the first four-lane placement, tree and global
+  route, on the RTL before the four-lane map rules, and the workload power and drop that
+  kept the grid.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL
