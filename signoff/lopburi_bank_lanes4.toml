@@ -124,13 +124,14 @@ names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[*]", "apb_pwdata[13]", "apb_
 reason = "registers are word aligned, PPROT is ignored, and no writable register field uses write data bits 13 to 15 or 18 to 31"
 
 # Four-lane cases under full-rate READ hits: failed macros at thresholds 2 and 0, two failed macros in one row,
-# corrections alternating between the ways of a row, firmware map commands, and each reset alone
+# corrections alternating between the ways of a row, firmware map commands, each reset alone, and buffered rows that
+# differ in one row bit beside firmware commands
 [[extra_bench]]
 top = "lopburi_lanes4_tb"
 files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_256x64.sv",
          "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x32.sv", "tb/lopburi_lanes4_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=failed_macro +seed=1", "+test=failed_macro +seed=2", "+test=failed_macro_off +seed=1",
-            "+test=two_macros +seed=1", "+test=alternating +seed=1", "+test=map_commands +seed=1",
-            "+test=map_commands_busy +seed=1", "+test=core_reset +seed=1", "+test=apb_reset +seed=1",
-            "+test=latency +seed=1"]
+            "+test=two_macros +seed=1", "+test=alternating +seed=1", "+test=neighbour_rows +seed=1",
+            "+test=map_commands +seed=1", "+test=map_commands_busy +seed=1", "+test=core_reset +seed=1",
+            "+test=apb_reset +seed=1", "+test=latency +seed=1"]

@@ -128,6 +128,7 @@ module lopburi_lanes4_tb;
   line_t    lines [$];
   line_t    background [$];
   logic     background_on = 1'b0;
+  logic     background_runs = 1'b0;
   logic [5:0] next_id = '0;
   int       gap_left = 0;
   logic     gap_started = 1'b0;
@@ -350,6 +351,12 @@ module lopburi_lanes4_tb;
     while (background_on && command_queue.size() < 4) begin
       l = background[random_below(background.size())];
       send(OP_READ, l, logic'(random32()));
+      // now and then the same line again, one or two slots behind
+      if (background_runs) begin
+        repeat (random_below(3)) begin
+          send(OP_READ, l, 1'b0);
+        end
+      end
     end
     if (command_queue.size() > 0 && command_queue[0].gap > 0 && !gap_started) begin
       gap_left = command_queue[0].gap;
@@ -1038,6 +1045,153 @@ module lopburi_lanes4_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // rows that differ in one row bit, their entries buffered at the same time
+
+  // line 8s + w sits in way w, so row r holds lines 2r and 2r + 1
+  function automatic line_t row_line(logic [7:0] row, int half);
+    int    index;
+    line_t l;
+    index = 2 * row + half;
+    l = lines[index];
+    if (line_row(l) != row) begin
+      fail($sformatf("line %0d is not in row %0d", index, row));
+    end
+    return l;
+  endfunction
+
+  // An update of one row must never land in the entry of a row that differs from it in one bit, or the rows'
+  // counts and marks come out wrong in MAP_DATA and in the reads.
+  task automatic test_neighbour_rows();
+    logic [7:0]  rows [$];
+    logic        used [ROWS];
+    logic [7:0]  row;
+    logic [7:0]  busy;
+    logic [7:0]  target;
+    line_t       l;
+    int          half;
+    int          repeats;
+    int          sent;
+    int          position;
+    int          first;
+    int          second;
+    int          waits;
+    logic [31:0] data;
+
+    fill_sets(0, SETS);
+    set_threshold(8'd0);
+
+    // eight pairs at once, one pair for each row bit, every read a count
+    for (int round = 0; round < 3; round++) begin
+      rows.delete();
+      for (int r = 0; r < ROWS; r++) begin
+        used[r] = 1'b0;
+      end
+      for (int b = 0; b < 8; b++) begin
+        do begin
+          row = 8'(random32());
+        end while (used[row] || used[row ^ (8'd1 << b)]);
+        rows.push_back(row);
+        rows.push_back(row ^ (8'd1 << b));
+        used[row] = 1'b1;
+        used[row ^ (8'd1 << b)] = 1'b1;
+      end
+      foreach (rows[i]) begin
+        lopburi_fault_pkg::fail_data_row(random_below(POSITIONS), rows[i], random_mask());
+      end
+
+      // runs of one to three reads of a line update an entry at consecutive edges
+      start_window();
+      sent = 0;
+      while (sent < 1600) begin
+        row = rows[random_below(rows.size())];
+        half = random_below(2);
+        l = row_line(row, half);
+        repeats = 1 + random_below(3);
+        for (int n = 0; n < repeats; n++) begin
+          send(OP_READ, l, 1'b0);
+        end
+        sent += repeats;
+      end
+      drain();
+      window = 1'b0;
+      print_rate($sformatf("neighbour rows, round %0d", round));
+      expect_no_drops("neighbour rows");
+      foreach (rows[i]) begin
+        check_map_rows(int'(rows[i]), 1, "neighbour rows");
+      end
+      foreach (rows[i]) begin
+        map_command(2'd2, rows[i], 5'd0, waits, data);
+        clear_row_faults(rows[i]);
+      end
+    end
+
+    // A set and a clear of a row while every read of its neighbour changes the neighbour's entry, so that the
+    // neighbour's inserts arrive while the firmware entry waits for its bubble. The row's bit is 0 and then 1.
+    for (int b = 0; b < 8; b++) begin
+      for (int side = 0; side < 2; side++) begin
+        target = 8'(random32());
+        target[b] = 1'(side);
+        busy = target ^ (8'd1 << b);
+        first = random_below(POSITIONS);
+        second = other_position(first);
+        lopburi_fault_pkg::fail_data_row(first, busy, {32'h0, random_mask()[31:0]});
+        lopburi_fault_pkg::fail_data_row(second, busy, {random_mask()[63:32], 32'h0});
+        background.delete();
+        background.push_back(row_line(busy, 0));
+        background.push_back(row_line(busy, 1));
+        background_on = 1'b1;
+        clocks(40);
+
+        position = random_below(POSITIONS);
+        map_command(2'd1, target, 5'(position), waits, data);
+        map_command(2'd0, target, 5'd0, waits, data);
+
+        // both lines decode with the new mark
+        for (half = 0; half < 2; half++) begin
+          l = row_line(target, half);
+          for (int k = 0; k < CODEWORDS; k++) begin
+            lopburi_fault_pkg::read_symbol_error(l.set, 3'(line_way(l)), k, position, random_symbol());
+          end
+          send(OP_READ, l, 1'b0, 0, 1'b1);
+        end
+        wait_probes();
+        clear_row_faults(target);
+
+        map_command(2'd2, target, 5'd0, waits, data);
+        map_command(2'd0, target, 5'd0, waits, data);
+        background_on = 1'b0;
+        drain();
+        check_map_rows(int'(busy), 1, "neighbour of a firmware command");
+        clear_row_faults(busy);
+      end
+    end
+    expect_no_drops("firmware commands beside a busy neighbour");
+
+    // Count updates of many rows while firmware sets and clears take the free slots. Count entries are written
+    // lowest first, so the buffer then holds more of them, and for longer, than reads alone leave in it.
+    lopburi_fault_pkg::fail_macro(random_below(POSITIONS), random_mask());
+    background.delete();
+    for (int i = 64; i < SETS * WAYS; i++) begin
+      background.push_back(lines[i]);
+    end
+    background_runs = 1'b1;
+    background_on = 1'b1;
+    start_window();
+    for (int i = 0; i < 40; i++) begin
+      target = 8'(random_below(32));
+      map_command(2'd1, target, 5'(random_below(POSITIONS)), waits, data);
+      map_command(2'd2, target, 5'd0, waits, data);
+    end
+    background_on = 1'b0;
+    background_runs = 1'b0;
+    drain();
+    window = 1'b0;
+    print_rate("firmware commands over count updates of many rows");
+    expect_no_drops("firmware commands over count updates");
+    check_map_rows(0, ROWS, "firmware commands over count updates");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // firmware map commands under full-rate READ hits of other rows
 
   task automatic test_map_commands(logic busy);
@@ -1433,6 +1587,7 @@ module lopburi_lanes4_tb;
       "failed_macro_off": test_failed_macro(8'd0, 66000);
       "two_macros":       test_two_macros();
       "alternating":      test_alternating();
+      "neighbour_rows":   test_neighbour_rows();
       "map_commands":     test_map_commands(1'b0);
       "map_commands_busy": test_map_commands(1'b1);
       "core_reset":       test_core_reset();
