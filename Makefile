@@ -311,7 +311,8 @@ ci:
 	python3 model/run_tests.py
 	@echo "CI: model tests passed"
 	bash scripts/four_state_sim.sh
-	@echo "CI: four-state simulation passed"
+	LANES=4 bash scripts/four_state_sim.sh
+	@echo "CI: four-state simulation passed at both lane counts"
 	@mkdir -p $(B)/logs $(LANES4_LOGS)
 	$(MAKE) lanes4-global > $(LANES4_LOGS)/ci_flow.log 2>&1 & flow=$$!; \
 	$(MAKE) netlist-check > $(B)/logs/ci_netlist.log 2>&1 & netlist=$$!; \

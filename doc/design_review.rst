@@ -326,8 +326,10 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
        last decision and that register.
      - the mark loop's placed slack at SS with the updated RC, run L3, and its routed
        slack in L3's sign-off
-     - closed at placement: +107.2 ps from the decision registers (L3, to the bubble
-       request), the paths that close the loop into the decision registers +117 ps
+     - closed at placement: the loop from DEC's decision registers back into them has
+       +111.3 ps at SS with the updated RC (L3, ``scripts/loop_timing.tcl``), so the
+       lanes need no region. The worst path out of those registers goes to the map
+       control's bubble request (-18.2 ps placed, repaired by the tree stage)
    * - 23
      - Four-lane bank: a buffer of the reads in flight plus one (ten entries) throttles
        a single row that keeps changing, such as corrections alternating between the

@@ -856,7 +856,11 @@ The core is placed at (1.08, 1.08) in the die, and the starting utilisation is 2
 55,209.5 = 48.1%. The arrangement below is the two-lane bank's. The decode block is sized
 from the four lanes and the erasure map control, whose update buffer has no module of its
 own (2,564 µm² at 65%), and spans 280.9 to 338.5 µm along the core, 57.6 µm against the
-two-lane bank's 43.3 µm (1,134 µm² of lanes alone).
+two-lane bank's 43.3 µm (1,134 µm² of lanes alone). As in the two-lane bank the lanes get
+no region. The mark loop, from DEC's decision registers back into them, has 111.3 ps of
+slack at SS with the updated RC on the placed four-lane bank (run L3), so a fence would
+buy nothing there. The placer puts the map control beside the map macro at the west end,
+and the lanes spread west of the block into the south band.
 
 Arrangement
 -----------

@@ -26,8 +26,9 @@ Placed timing at SS (ideal clocks, scan flops, clock gates, OCV, the updated RC)
 The worst paths were a scan output (``dq_symbol`` of column 18 to ``scan_out[23]``,
 -15.8 ps) and DEC's own logic (``u_decode.dec_checked_reg`` to ``bypass_reg`` and the
 20 ``decision_mark`` registers, -15.7 to -13.2 ps), within 2% of the period. The mark
-loop, from the decision registers back into DEC and the map control, had +107.2 ps. So
-the four-lane pipeline needed no RTL change for timing, and the loop has room for the
+loop, from DEC's decision registers back into them, had +117.3 ps, and the worst path out
+of them (into the map control's bubble request) +107.2 ps (``scripts/loop_timing.tcl``).
+So the four-lane pipeline needed no RTL change for timing, and the loop has room for the
 map rules, which leave it as it is. Stage times: synthesis 92 s, floorplan 12 s, grid
 29 s, scan 53 s, global placement 686 s, placement 72 s.
 

@@ -1,13 +1,23 @@
 #!/bin/bash
 # Four-state RTL simulation (Icarus) from unknown macro contents
 #
-# Usage: scripts/four_state_sim.sh [--broken-model data|tag|map]
+# Usage: [LANES=4] scripts/four_state_sim.sh [--broken-model data|tag|map]
 # --broken-model runs the same check with that macro model returning unknown read data, and the check must then
 # fail. With the data model it fails on the clean-result and rsp_data checks, not on an unknown control output.
 set -u
 cd "$(dirname "$0")/.."
 
+# LANES=4 builds the four-lane bank by its define
+lanes=${LANES:-2}
+defines=""
 work=build/four_state
+if [ "$lanes" = 4 ]; then
+  defines="-DLOPBURI_LANES=4"
+  work=build/four_state_lanes4
+elif [ "$lanes" != 2 ]; then
+  echo "four_state_sim: LANES is 2 or 4" >&2
+  exit 2
+fi
 mkdir -p "$work"
 
 if ! command -v iverilog > /dev/null || ! command -v vvp > /dev/null; then
@@ -48,7 +58,7 @@ if [ $? -ne 0 ] || [ -z "$rtl_files" ]; then
   exit 2
 fi
 
-iverilog -g2012 -o "$work/sim.vvp" -s lopburi_tb_four_state $rtl_files \
+iverilog -g2012 $defines -o "$work/sim.vvp" -s lopburi_tb_four_state $rtl_files \
   tb/lopburi_fault_pkg.sv "$data_model" "$tag_model" "$map_model" \
   tb/lopburi_tb_four_state.sv > "$work/compile.log" 2>&1
 status=$?
