@@ -7,7 +7,8 @@ failed macro costs one symbol of each codeword. Every read goes through the same
 correction path at a fixed latency. An erasure map remembers a failed macro per row, so
 the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED protected,
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
-The design is built with two decode lanes (LANES = 2).
+The released design has two decode lanes (LANES = 2). A four-lane bank, one sector a
+cycle, is in progress and not signed off (section Four-lane bank below).
 
 ![Floorplan of the ECO'd bank, cells and macros coloured by unit (run F1)](runs/f1_floorplan.png)
 
@@ -88,11 +89,40 @@ The late update's full cost is tabled in `doc/integration.rst`, section What the
 update costs. The ECO found nothing to change: R7 kept 35 ps of setup for the update,
 which took 17.8 ps of it, and no banned cell was in use.
 
+## Four-lane bank (in progress, not signed off)
+
+The four-lane bank `lopburi_bank_lanes4` is the same top with LANES = 4, chosen by the define `LOPBURI_LANES=4` in
+`designs/lopburi_bank_lanes4.json`. It reads one sector a cycle (70.4 GB/s) and is built on the late kit update from
+synthesis on, in `build/lopburi_bank_lanes4/` (`make lanes4-<target>`). Every RTL change for it sits behind
+`LANES == 4`, and the two-lane bank's netlist is still release 1.1's, byte for byte, with no stage redone (run U1,
+`make netlist-check` in CI). At four lanes the erasure map's update buffer has eleven general entries and the accept
+stage reserves one for every command in flight, so no count update or mark change is lost (`doc/spec.rst`, section
+Writes and drops). The four-lane RTL is frozen at aedc04c with a die of 531.90 x 106.38 µm and a core of 529.74 x
+104.22 µm (`doc/spec.rst`, section Floorplan). It keeps the two-lane bank's grid, which its measured workload power
+leaves 5.7 mV inside the drop limit before routing (runs L1 and L2).
+
+Run L3 (runs/l3_four_lane_first_pass.rst) built the frozen RTL to GDS:
+
+| item | limit | four-lane bank (L3, aedc04c) |
+|---|---|---|
+| read rate | 70.4 GB/s, 17.6 GB/s a lane | 70.407 GB/s on the workload run, four lanes |
+| hit latency | at most 12 cycles | 12 at most, 11 with no wait, on every run |
+| map updates lost | none (`CNT_DROPPED` 0) | 0 on every four-lane bench run; 60.2 GB/s with a failed macro at threshold 2, 36.2 GB/s at threshold 0 |
+| bench, coverage, mutants | pass | pass (main bench and four-lane bench; no mutant survives) |
+| cells | 150,000 at most | 74,687 standard cells synthesised (Yosys), 76,794 placed |
+| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.1 ps at global route, +35.3 ps after routing (flow's extraction) |
+| hold at FF | slack >= 0 | +9.3 ps at global route, -6.1 ps after routing at four `scan_in` ports (flow's extraction) |
+| routing | clean | 0 violations after eight router passes |
+| static IR drop | 3% per rail | 2.18% (15.3 mV) before routing, on run L2's database |
+
+The whole sign-off run on `signoff/lopburi_bank_lanes4.toml` was running when this was written, and its result is
+recorded in runs/l3_four_lane_first_pass.rst once it ends.
+
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulation, the two-lane netlist against release 1.1's, bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
+| `make ci` | the test command: model tests, four-state simulation at both lane counts, the two-lane netlist against release 1.1's, bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
 | `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, a late and an early Liberty model for each of SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
 | `make compare-model` | the late and early Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group and port, failing beyond 5 ps of optimism (`eco-compare-model` for the ECO'd bank) |
@@ -126,6 +156,12 @@ beside it on the same 15 cores, and in a fresh clone of db4357f in 1,290 s (21.5
 minutes), with the ECO'd bank's model comparison of run F3 running beside it for its
 first nine minutes. Neither was timed alone. The CI run of the repository's host on
 b1c9398 (release 1.1 with this README's earlier text) passed in 1,211 s (20.2 minutes).
+Since the four-lane bank joined it, CI runs both banks' bench checks (`CI_JOBS`, 5 jobs
+each by default), the two-lane netlist check and the four-lane flow through global
+placement side by side. `.ci/run` in a fresh clone of 9158560 with an empty `HOME` and
+`CI_JOBS=3` passed in 1,134 s (18.9 minutes), with run L3's synthesis and placement (4
+threads) beside it; it was not timed alone or with the default. The four-state
+simulation at four lanes was added after that run (2 s).
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
@@ -154,9 +190,11 @@ on a bad input:
 | `scripts/kit_update.py --check-only` (updated rules and layer RC are the kit's with M1 to M7 capacitance x1.1) | M4 left unscaled in the rules, M5 left unscaled in the layer RC: both fail |
 | `scripts/check_banned_cells.tcl` (no instance of a banned cell) | `BUFx2_ASAP7_75t_R` added to the list: `FAIL build/lopburi_bank/eco/6_final.odb holds 3 instances of banned cells`, exit 1 |
 | `scripts/check_eco_frozen.tcl` (outline, pins, macros, fixed cells and supply wiring as frozen) | the erasure map moved 1 µm: `changed: fixed cell u_erasure_map.u_sram.u_macro is fakeram7_256x32 {87880 31392} R0 FIRM, frozen ... {86880 31392}`, exit 1 |
-| `scripts/four_state_sim.sh` | `--broken-model tag` or `map` (read data unknown): `four_state_sim: FAIL` |
+| `scripts/four_state_sim.sh` (also `LANES=4`) | `--broken-model tag` or `map` (read data unknown): `four_state_sim: FAIL`, at both lane counts |
 | `model/run_tests.py` | 45 deliberately broken copies of the model, each failing at least one test |
-| `model/buffer_bound.py` (the update buffer holds at most two entries at LANES = 2) | DRD allowed in both parities: `FAILED, 6 entries reached` |
+| `model/buffer_bound.py` (the update buffer holds at most two entries at LANES = 2; at LANES = 4 nothing is dropped, the free entries never fall below the commands in flight and one changing row is never throttled) | DRD allowed in both parities: `FAILED, 6 entries reached`; `--lanes 4 --general 10`: the changing row throttled at 19 of 200 edges; `--no-reservation`: `update dropped ... after 21 edges`; `--rewrite-entry general`: free entries below the commands in flight after 12 edges |
+| `scripts/locked_benches.sh` (`make lanes4-locked-benches`: the two-lane bank's review and cover benches at LANES = 4) | fails today on both benches, which `tb/pending` lists |
+| `scripts/workload_power.tcl` (instance powers from a workload dump, every cell pin annotated) | a dump with the decode block's scopes renamed: FLW-0157, 73.35% annotated, no table written |
 | `scripts/clock_report.tcl` (latency by corner and region, port registers, clock cells) | a placed database without a tree: `FAIL no clock buffer found below the clk port`, exit 1 |
 | `scripts/decode_spread.tcl` (decode placement, wire and loop slack) | a database without routes: `FAIL the database holds neither detailed nor global routes`, exit 1 |
 | `scripts/rc_correlation.tcl` (estimate against extraction) | an empty build folder: `[ERROR FLW-0092] estimate current failed` |
@@ -205,14 +243,20 @@ the two-lane bank. These are open or are weaknesses that the sign-off runs do no
   section Writes and drops). At LANES = 2 the buffer never holds more than two entries (a
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
-- The four-lane bank has no frozen outline yet. `scripts/check_floorplan.tcl` prints its outline as NOT CHECKED
-  and holds it only to the 5:1 ratio and the utilisation range, and `scripts/check_targets.tcl` holds the start
-  utilisation to 48%. `signoff/lopburi_bank_lanes4.power.toml` follows that outline (`make lanes4-power-sources`),
-  and `make lanes4-signoff` fails while the committed file differs from the grid.
+- The four-lane bank is not signed off (section Four-lane bank). Its outline is frozen in the specification, and
+  `scripts/check_floorplan.tcl` holds the four-lane databases to it only from the commit after run L3, whose
+  settings still printed the outline as not checked.
+- The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
+  (`tb/pending`). They state the two-lane buffer and accept timing, and the locked bench may not change.
+- The four-lane bench reaches at most seven of the eleven general entries, and the buffer search finds at most eight
+  held, so no bench run can see a fault in the logic of entries 8 to 10. The run that catches the clock-gate mutant
+  of entry 6 (`neighbour_rows`) does so through one allocation of that entry, which an RTL timing change could move.
 - The four-lane decode block is sized from the four lanes and the whole erasure map unit, because the update buffer
-  has no module of its own in the synthesis report. The map control's area is therefore counted in the block too.
-- The four-lane bank uses the two-lane bank's grid (M8 pitch and widths included), and its four-state simulation
-  is not run (`scripts/four_state_sim.sh` runs at LANES = 2).
+  has no module of its own in the synthesis report. The placer puts the map control beside the map macro at the west
+  end, and the lanes spread west of the block into the south band (runs/l3_place.png). The paths from DEC's
+  decision registers into the map control missed by 18.2 ps at placement and were repaired by the tree stage.
+- The four-lane grid was checked before routing with a power of our own measurement (`scripts/workload_power.tcl`,
+  zero-delay activity of one 3,000-cycle window, typical corner), not sign-off's.
 - The supply entry points are an assumed bump plan (doc/integration.rst, section Supply).
 - The Liberty models' clock-to-output delays are 0.4 to 4.6 ps earlier than flat timing
   (optimistic for chip setup by at most 4.4 ps, at `rsp_data[511]` at FF), because the
