@@ -102,6 +102,9 @@ L1    2026-12-22  34a476d          4      placement      -15.8     -319     ..  
 L2    2026-12-22  L1's placement   4      global route   -1.2      -1       +9.3    0         ..       ..          ..        ..
                                           (after the
                                           tree +5.1)
+L3    2026-12-22  aedc04c          4      GDS (slack by  +35.3     0        -6.1    0         0        ..          ..        ..
+                  (RTL), 2b020d4          the flow's
+                  (flow)                  extraction)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -149,6 +152,9 @@ Records:
 * ``l1_l2_four_lane_probes.rst`` (L1, L2): the first four-lane placement, tree and global
   route, on the RTL before the four-lane map rules, and the workload power and drop that
   kept the grid.
+* ``l3_four_lane_first_pass.rst`` (L3): the four-lane bank's first full pass from the
+  frozen RTL, the accept stage's spare count that stopped its first start, and its
+  sign-off.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL
