@@ -177,7 +177,7 @@ on a bad input:
 |---|---|
 | `flow/check_flow.tcl` (names, unconstrained endpoints, macros, supplies) | an SDC line naming `no_such_port`: `FAIL constraints: [WARNING STA-0366] port 'no_such_port' not found`, exit 1 |
 | `make netlist-check` (the two-lane netlist is release 1.1's, by sha256) | a line appended to the netlist: `FAIL build/lopburi_bank/1_synth.v has sha256 f1bb5416..., release 1.1's two-lane netlist has 72fc8e44...`; a changed and an empty hash file: both FAIL, exit 1 |
-| `scripts/check_floorplan.tcl` (frozen outline, utilisation, keep-outs, pin sides, orientation, chains, layers) | column 5 flipped to MX: `column 5 is in MX`; a die widened to 706 µm: `FAIL die 0.000 0.000 706.050 141.062 um is not the frozen 0 0 523.80 104.76`, exit 1 |
+| `scripts/check_floorplan.tcl` (frozen outline, utilisation, keep-outs, pin sides, orientation, chains, layers) | column 5 flipped to MX: `column 5 is in MX`; a die widened to 706 µm: `FAIL die 0.000 0.000 706.050 141.062 um is not the frozen 0 0 523.80 104.76`, exit 1; the four-lane check on run L1's database (an RTL before the freeze): `FAIL core 1.080 1.080 529.470 105.030 um is not the frozen 1.08 1.08 530.82 105.30` |
 | `scripts/check_targets.tcl` (SLVT share at most 32%, start utilisation 48%) | the placed database given as the start: `FAIL start utilisation 50.33% is not 48.0% within 0.5`; two cells in five swapped to SLVT: `FAIL SLVT share 40.00% is over 32.0%`, exit 1 |
 | `scripts/scan_shift_sim` (every chain shifts at its length and parity, scan enable reaches every scan flop and gate, macros idle) | one chain link cut: `trace reaches an unconnected pin after 416 flops`; two flops swapped: `order departs from the report at flop 100`; an `SE` pin tied low and a macro enable on `scan_en`: three failures, exit 1 |
 | `flow/route_repair.tcl` (the repair on the routed database changes only flavour twins, and no clock tree cell) | a resizing repair in place of the swaps: `repair changed ... from INVx1_ASAP7_75t_SL to INVx2_ASAP7_75t_L, which is not its flavour twin`; a clock sub-tap swapped to RVT: `[ERROR FLW-0049] repair changed clock_subtap_124, a clock tree cell, from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_R`, stage stopped |
@@ -244,8 +244,9 @@ the two-lane bank. These are open or are weaknesses that the sign-off runs do no
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
 - The four-lane bank is not signed off (section Four-lane bank). Its outline is frozen in the specification, and
-  `scripts/check_floorplan.tcl` holds the four-lane databases to it only from the commit after run L3, whose
-  settings still printed the outline as not checked.
+  `scripts/check_floorplan.tcl` holds the four-lane databases to it from the commit after run L3 (L3's own
+  settings printed the outline as not checked; its database passes the check). Because every four-lane stage
+  hashes `flow/lanes4_settings.tcl`, the next four-lane build redoes every stage.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
   (`tb/pending`). They state the two-lane buffer and accept timing, and the locked bench may not change.
 - The four-lane bench reaches at most seven of the eleven general entries, and the buffer search finds at most eight
