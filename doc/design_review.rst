@@ -329,7 +329,9 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - closed at placement: the loop from DEC's decision registers back into them has
        +111.3 ps at SS with the updated RC (L3, ``scripts/loop_timing.tcl``), so the
        lanes need no region. The worst path out of those registers goes to the map
-       control's bubble request (-18.2 ps placed, repaired by the tree stage)
+       control's bubble request (-18.2 ps placed, repaired by the tree stage). After
+       routing, sign-off reads +35.7 ps or more on every path into the decision
+       registers
    * - 23
      - Four-lane bank: a buffer of the reads in flight plus one (ten entries) throttles
        a single row that keeps changing, such as corrections alternating between the
@@ -357,7 +359,7 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - closed before routing: 15.3 mV (2.18%) on VDD and 11.2 mV on VSS at 167.3 mW
        measured with the workload's activity, so the grid is kept with 5.7 mV left.
        The macros' models draw about the same at either read rate, which the scaling
-       missed
+       missed. Sign-off on the routed bank (L3): 14.2 mV (2.02%) at 163.7 mW
    * - 25
      - Four-lane bank: a throttle bubble put into the queue delays the commands
        accepted after it. A WRITE at 0, READs at 1 to 3, a bubble taken at 4 and a

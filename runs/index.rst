@@ -102,9 +102,11 @@ L1    2026-12-22  34a476d          4      placement      -15.8     -319     ..  
 L2    2026-12-22  L1's placement   4      global route   -1.2      -1       +9.3    0         ..       ..          ..        ..
                                           (after the
                                           tree +5.1)
-L3    2026-12-22  aedc04c          4      GDS (slack by  +35.3     0        -6.1    0         0        ..          ..        ..
-                  (RTL), 2b020d4          the flow's
-                  (flow)                  extraction)
+L3    2026-12-22  aedc04c          4      GDS and whole  +35.3     0        -6.0    0         0        12,782      84,371    ..
+                  (RTL), 2b020d4          sign-off run
+                  (flow)                  (SIGNOFF FAIL:
+                                          hold, slew,
+                                          record)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:

@@ -118,3 +118,60 @@ on four paths from ``scan_in`` ports to the first flop of their chains (``scan_i
 a data register of column 7, -6.1 ps). The stages from detailed routing to GDS took 1 hour
 44 minutes (detailed routing 1 hour 32 minutes, repair 8 minutes, final stage and GDS
 4 minutes).
+
+Sign-off
+--------
+
+``make lanes4-signoff`` built the views (one corner a session) and passed the views and
+hand-off SDC checks, then stopped on ``git diff --exit-code
+signoff/lopburi_bank_lanes4.power.toml``: the committed supply entry points were those of
+the grid built for 368c99e, and the wider decode block of aedc04c had moved the M5 straps.
+The file written from L3's grid was committed (a8d5621), and the rest of the target's
+recipe was run by hand on the same build: the scan shift (27 passed, 0 failed, 24 chains),
+the own checks (no banned cell among 243,259 instances, SLVT 0.43%, 361 of 84,371 cells,
+start utilisation passed) and ``signoff run signoff/lopburi_bank_lanes4.toml -j 8``, which
+took 46 minutes::
+
+  FAIL  electrical   11 of 13 items passed, 486 s
+          fail slew/func/SS: 7 pins over; worst u_decode.g_lane[1].u_lane.dec_q_t1[0]_reg_QN_..._OR4x1_ASAP7_75t_L_Y/D 0.3293 ns (at most 0.32)
+  FAIL  slack        34 of 36 items passed, 490 s
+          fail hold/func/FF: -0.006002 ns (at least 0), scan_in[8] to g_column[7].u_column.row_data_b[1]_reg/SI; 4 of 30376 endpoints miss, by 0.01506 ns in all
+  PASS  ir           2 of 2 items passed, 1334 s
+  PASS  drc          3 of 3 items passed, 2512 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for lopburi_bank_lanes4: run once with --record, and commit it
+  SIGNOFF FAIL lopburi_bank_lanes4 (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The shift mode misses the same hold paths and the same slew pins. Every other check
+passed, in both modes: bench, coverage, mutants, gate-level simulation, equivalence,
+crossings, structure, placement, grid, routing, DRC, LVS, power, drop, clocks and the
+constraints checks.
+
+=================================  =====================================================
+figure                             L3
+=================================  =====================================================
+setup at SS                        +35.3 ps (map control's ``entry_urgent[5]`` into the map
+                                   macro); every path into DEC's decision registers, the
+                                   end of the mark loop, +35.7 ps or more
+hold at FF, TT, SS                 -6.0, +4.4, +10.8 ps
+slew                               7 pins at 0.3293 ns at SS (limit 0.32)
+power on the workload              163.7 mW (macros 124.5 with the specification's 56 mW)
+static drop                        14.2 mV (2.02%)
+clock latency, skew                482 ps mean at SS, 64 ps
+cells                              74,687 synthesised, 84,371 placed after routing
+                                   (70,741 logic cells)
+cell area, wire                    12,782 µm², 729,775 µm
+=================================  =====================================================
+
+The three failures stand in ``tb/pending``. The hold misses are scan inputs into the
+first flop of their chain, which the repair after routing saw at +0.6 ps with its own
+estimate and the extraction read at -6.0 ps, and the slew pins are seven nets of one
+lane's DEC logic just over the limit. The record check has no row because this pass is a
+first one whose figures will move in closure. The drop (14.2 mV) is below the 15.3 mV
+estimate of L2, with the same grid.
+
+What was not done
+-----------------
+
+The model comparison (``make compare-model``) and the ECO flow do not apply or were not
+run on L3. No closure was tried on L3's database: the fixes follow the freeze.

@@ -109,14 +109,18 @@ Run L3 (runs/l3_four_lane_first_pass.rst) built the frozen RTL to GDS:
 | hit latency | at most 12 cycles | 12 at most, 11 with no wait, on every run |
 | map updates lost | none (`CNT_DROPPED` 0) | 0 on every four-lane bench run; 60.2 GB/s with a failed macro at threshold 2, 36.2 GB/s at threshold 0 |
 | bench, coverage, mutants | pass | pass (main bench and four-lane bench; no mutant survives) |
-| cells | 150,000 at most | 74,687 standard cells synthesised (Yosys), 76,794 placed |
-| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.1 ps at global route, +35.3 ps after routing (flow's extraction) |
-| hold at FF | slack >= 0 | +9.3 ps at global route, -6.1 ps after routing at four `scan_in` ports (flow's extraction) |
+| cells | 150,000 at most | 74,687 synthesised, 76,794 placed, 84,371 after routing (sign-off's count) |
+| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.1 ps at global route, +35.3 ps by sign-off |
+| hold at FF | slack >= 0 | +9.3 ps at global route, -6.0 ps by sign-off at four `scan_in` ports (open) |
+| slew | 0.32 ns at SS | 7 pins at 0.3293 ns (open) |
 | routing | clean | 0 violations after eight router passes |
-| static IR drop | 3% per rail | 2.18% (15.3 mV) before routing, on run L2's database |
+| static IR drop | 3% per rail | 2.18% (15.3 mV) before routing, on run L2's database; 2.02% (14.2 mV) by sign-off at 163.7 mW |
 
-The whole sign-off run on `signoff/lopburi_bank_lanes4.toml` was running when this was written, and its result is
-recorded in runs/l3_four_lane_first_pass.rst once it ends.
+The whole sign-off run on `signoff/lopburi_bank_lanes4.toml` (46 minutes) ended in SIGNOFF FAIL with 26 checks
+passed, both modes: hold at FF misses by 6.0 ps at four scan inputs into their chains' first flops, seven pins of
+one lane's DEC logic are at 0.3293 ns against the 0.32 ns slew limit at SS, and `runs/signoff.csv` has no four-lane
+row yet. The three stand in `tb/pending`. Sign-off measured setup +35.3 ps at SS, 163.7 mW and a drop of 14.2 mV
+(2.02%), with DRC, LVS, routing, equivalence, gate-level simulation and the rest passing.
 
 ## Using it
 
