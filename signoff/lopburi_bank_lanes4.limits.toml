@@ -92,3 +92,10 @@ max = 4
 [[goal]]
 figure = "bench_read_gbps"
 min = 70.4
+
+# Outline, fixed at the four-lane RTL freeze: 48% starting utilisation at 5:1 gives a die of
+# 531.90 x 106.38 um (56,583.5 um2).
+[[goal]]
+figure = "die_area_um2"
+min = 56582
+max = 56585
