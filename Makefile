@@ -52,6 +52,7 @@ ifeq ($(BANK),lanes4)
 stage = STAGE_SCRIPT=$(2) $(1) flow/lanes4_stage.tcl
 SETTINGS += flow/lanes4_stage.tcl flow/lanes4_settings.tcl $(B)/kit_update/banned_cells.txt \
   $(B)/kit_update/layer_rc.tcl $(B)/kit_update/rcx_patterns.rules
+ROUTE_SETTINGS += flow/lanes4_route_settings.tcl
 else
 stage = $(1) $(2)
 endif

@@ -1,4 +1,5 @@
 # Runs one flow script (STAGE_SCRIPT) for the four-lane bank, with flow/lanes4_settings.tcl read after each settings file
+# and flow/lanes4_route_settings.tcl after the routed stages' settings
 # The stage scripts are the two-lane bank's own. Each reads the flow's settings files by source, so the wrapper
 # reads the four-lane settings right after every one of them, in the same scope.
 namespace eval lanes4 {
@@ -10,8 +11,12 @@ namespace eval lanes4 {
 rename ::source ::lanes4::source
 proc ::source {args} {
   set result [uplevel 1 [linsert $args 0 ::lanes4::source]]
-  if {[file normalize [lindex $args end]] in $::lanes4::settings_files} {
+  set file [file normalize [lindex $args end]]
+  if {$file in $::lanes4::settings_files} {
     uplevel 1 [list ::lanes4::source flow/lanes4_settings.tcl]
+  }
+  if {$file eq [file normalize flow/route_settings.tcl]} {
+    uplevel 1 [list ::lanes4::source flow/lanes4_route_settings.tcl]
   }
   return $result
 }
