@@ -216,6 +216,19 @@ compare-model: $(B)/views/$(DESIGN)_SS.lib $(B)/views/$(DESIGN)_FF.lib
 power-sources: $(B)/3_pdn.odb
 	ODB=$< $(call stage,$(OPENROAD) -log $(B)/logs/power_sources.log,scripts/power_sources.tcl)
 
+# The same, written from this run's grid into the build folder and compared with the committed file
+POWER_FILE := signoff/$(LEVEL).power.toml
+.PHONY: power-sources-check
+power-sources-check: $(B)/3_pdn.odb
+	ODB=$< POWER_FILE=$(B)/power.toml $(call stage,$(OPENROAD) -log $(B)/logs/power_sources.log,scripts/power_sources.tcl)
+	@if git ls-files --error-unmatch $(POWER_FILE) > /dev/null 2>&1 && cmp -s $(B)/power.toml $(POWER_FILE); then \
+	  echo "PASS $(POWER_FILE) holds the supply entry points of this run's grid"; \
+	else \
+	  echo "FAIL the supply entry points of this run's grid differ from the committed $(POWER_FILE):" \
+	    "copy $(B)/power.toml to $(POWER_FILE), commit it and run again"; \
+	  exit 1; \
+	fi
+
 # Static drop of a database before routing, with the instance powers of an earlier sign-off run's power report
 IR_ODB ?= $(B)/5_place.odb
 IR_POWER ?= build/signoff/$(LEVEL)/power/instances.tsv
@@ -229,27 +242,25 @@ ifeq ($(BANK),lanes4)
 # Own checks of the four-lane bank: the updated kit against the installed one, no banned cell in the final
 # database, the start utilisation and the SLVT share
 .PHONY: checks
-checks: $(B)/6_final.odb
+checks: $(B)/eco/6_final.odb
 	python3 scripts/kit_update.py --check-only $(B)/kit_update
-	ODB=$(B)/6_final.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_banned.log,scripts/check_banned_cells.tcl)
+	ODB=$(B)/eco/6_final.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_banned.log,scripts/check_banned_cells.tcl)
 	STAGE=start ODB=$(B)/2_floorplan.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_start.log,scripts/check_targets.tcl)
-	STAGE=final ODB=$(B)/6_final.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_final.log,scripts/check_targets.tcl)
+	STAGE=final ODB=$(B)/eco/6_final.odb $(call stage,$(OPENROAD) -log $(B)/logs/check_final.log,scripts/check_targets.tcl)
 
-# Sign-off of the four-lane bank: the flow to GDS, the views, the supply entry points as committed, the scan shift,
-# the own checks and the whole sign-off run
-signoff: $(B)/6_final.gds views
-	$(MAKE) power-sources
-	git ls-files --error-unmatch signoff/$(LEVEL).power.toml
-	git diff --exit-code signoff/$(LEVEL).power.toml
-	$(MAKE) scan-shift
+# Sign-off of the four-lane bank: the flow to GDS, the closing ECO on the routed database (what the flow left, with
+# the ECO stage of the two-lane bank and the four-lane settings) and its views, the supply entry points against the
+# committed file, the scan shift, the own checks and the whole sign-off run
+signoff: $(B)/eco/6_final.gds eco-views
+	$(MAKE) power-sources-check
+	$(MAKE) scan-shift NETLIST=$(B)/eco/6_final.v
 	$(MAKE) checks
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 else
 # Sign-off from a clean checkout: the flow to GDS, the views, the project's own checks and the whole sign-off run,
 # then the same for the late update's ECO on the frozen database, and last the four-lane bank's sign-off
 signoff: $(B)/6_final.gds views
-	$(MAKE) power-sources
-	git diff --exit-code signoff/$(DESIGN).power.toml
+	$(MAKE) power-sources-check
 	$(MAKE) scan-shift
 	bash scripts/four_state_sim.sh
 	STAGE=start ODB=$(B)/2_floorplan.odb $(OPENROAD) -log $(B)/logs/check_start.log scripts/check_targets.tcl

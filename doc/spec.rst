@@ -1308,6 +1308,38 @@ keep every wire, so they are applied to the frozen database as a list and need n
 routing. Only if a miss is left do sizing and buffering follow, and the router then
 takes the nets that lost their wires.
 
+Closing the four-lane bank
+--------------------------
+
+The four-lane bank is built on the updated kit from synthesis on, so it has no late-update
+ECO. Its routed database goes through the same flavour-swap repair as the two-lane bank's,
+with two differences, and then through a closing ECO.
+
+Every port budget counts from the register that lies nearest the tree's mean arrival, and
+the constraints pick that register on the parasitics that the session holds when they are
+read. The flow's stages read them before any parasitics, and on the routed database of
+run L3 the pick fell on a register whose early arrival at FF was 11.5 ps later than that of
+the register sign-off picks on extracted wires. The repair then saw +5.5 ps of hold at
+``scan_in[8]`` where sign-off read -6.0 ps. In the four-lane flow the wires are estimated
+from placement, or extracted on a routed database, before the constraints are read. With
+that, the routed view of L3 read every port endpoint within 0.5 ps of sign-off (the rest
+comes from picking one register for SS and FF together) and every register endpoint within
+0.1 ps. The two-lane bank's +1.9 ps at one scan input at FF is the same effect, and the
+released bank is left as it is.
+
+The repair after routing also swaps to SLVT the driver of every pin whose slew at SS lies
+within 10% of the 0.32 ns limit. On L3 the worst pins hung on one inverter driving 16
+loads over 130 µm, whose slew the global route estimated at 0.317 ns and routing took to
+0.3293 ns. Its SLVT twin gives 0.297 ns on the same wires.
+
+The closing ECO (``flow/lanes4_closing.tcl``) reads the final stage's extraction at SS, TT
+and FF before the functional constraints, which is how sign-off reads them. It swaps the
+driver of any pin still over the slew limit to SLVT, and puts an RVT BUFx2 in front of
+every endpoint under 2 ps of hold at any corner, if that endpoint keeps 60 ps of setup
+slack. The buffers are legalised with every other cell locked, the nets they split are
+routed again by the ECO's routing stage, and the ECO's final stage extracts the result.
+With nothing to mend, the database passes through unchanged but for the fill.
+
 Estimates
 =========
 

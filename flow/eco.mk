@@ -23,9 +23,11 @@ $(KIT_UPDATE): $(B)/hash/kit_update.sha
 # ECO stages, each redone when the content of its inputs changes
 $(B)/hash/eco_extract.sha: $(B)/6_final.odb $(KIT_UPDATE) FORCE
 	$(call hash,$< $(B)/6_final.spef $(B)/kit_update/rcx_patterns.rules flow/eco_extract.tcl $(ECO_SETTINGS) $(SDC))
+ifneq ($(BANK),lanes4)
 $(B)/hash/eco.sha: $(B)/eco/frozen.spef FORCE
 	$(call hash,$< $(B)/6_final.odb $(B)/kit_update/banned_cells.txt $(B)/kit_update/layer_rc.tcl flow/eco.tcl \
 	  flow/eco_replace.tcl flow/eco_swap.tcl $(ECO_SETTINGS) $(SDC))
+endif
 $(B)/hash/eco_route.sha: $(B)/eco/eco_placed.odb FORCE
 	$(call hash,$< flow/eco_route.tcl $(ECO_SETTINGS))
 $(B)/hash/eco_final.sha: $(B)/eco/6_final.odb FORCE
@@ -33,17 +35,28 @@ $(B)/hash/eco_final.sha: $(B)/eco/6_final.odb FORCE
 
 $(B)/eco/frozen.spef: $(B)/hash/eco_extract.sha
 	@mkdir -p $(B)/eco $(B)/logs
-	$(OPENROAD) -log $(B)/logs/eco_extract.log flow/eco_extract.tcl
+	$(call stage,$(OPENROAD) -log $(B)/logs/eco_extract.log,flow/eco_extract.tcl)
+
+ifeq ($(BANK),lanes4)
+# The four-lane bank is built on the updated kit, so its ECO is a closing one: flow/lanes4_closing.tcl mends what
+# the flow left under the final stage's extraction, and the routing and final stages follow as above.
+$(B)/hash/eco.sha: $(B)/6_final.odb FORCE
+	$(call hash,$< $(B)/6_final.spef flow/lanes4_closing.tcl $(ECO_SETTINGS) $(SDC))
 
 $(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
-	$(OPENROAD) -log $(B)/logs/eco.log flow/eco.tcl
-	$(OPENROAD) -log $(B)/logs/eco_swap.log flow/eco_swap.tcl
+	@mkdir -p $(B)/eco/reports
+	$(call stage,$(OPENROAD) -log $(B)/logs/eco.log,flow/lanes4_closing.tcl)
+else
+$(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
+	$(call stage,$(OPENROAD) -log $(B)/logs/eco.log,flow/eco.tcl)
+	$(call stage,$(OPENROAD) -log $(B)/logs/eco_swap.log,flow/eco_swap.tcl)
+endif
 
 $(B)/eco/6_final.odb: $(B)/hash/eco_route.sha
-	$(OPENROAD_LATE) -log $(B)/logs/eco_route.log flow/eco_route.tcl
+	$(call stage,$(OPENROAD_LATE) -log $(B)/logs/eco_route.log,flow/eco_route.tcl)
 
 $(B)/eco/6_final.spef: $(B)/hash/eco_final.sha
-	$(OPENROAD) -log $(B)/logs/eco_final.log flow/eco_final.tcl
+	$(call stage,$(OPENROAD) -log $(B)/logs/eco_final.log,flow/eco_final.tcl)
 
 # GDS as in the frozen flow, with a technology file whose LEF paths count from the ECO's DEF folder
 $(B)/eco/klayout.lyt: $(B)/hash/layout_lefs.sha
@@ -59,6 +72,7 @@ $(B)/eco/6_final.gds: $(B)/eco/6_final.odb $(B)/eco/klayout.lyt
 
 # Hand-off views of the ECO'd database: the frozen flow's view script, one session a corner, on the ECO folder
 eco-views: $(addprefix $(B)/eco/views/,$(VIEW_LIBS)) $(B)/eco/6_final.gds
+	ln -sfn ../kit_update $(B)/eco/kit_update
 	$(call gather_views,$(B)/eco)
 
 $(B)/hash/eco_views.sha: $(B)/eco/6_final.spef FORCE

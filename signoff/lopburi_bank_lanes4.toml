@@ -4,10 +4,11 @@ include = ["signoff/lopburi_bank_lanes4.limits.toml", "signoff/lopburi_bank_lane
 design = "designs/lopburi_bank_lanes4.json"
 patience = 4
 
+# The final database is the closing ECO's, which mends on the routed database what the flow left (make lanes4-eco).
 [files]
 synth = "build/lopburi_bank_lanes4/1_synth.v"
-odb = "build/lopburi_bank_lanes4/6_final.odb"
-gds = "build/lopburi_bank_lanes4/6_final.gds"
+odb = "build/lopburi_bank_lanes4/eco/6_final.odb"
+gds = "build/lopburi_bank_lanes4/eco/6_final.gds"
 
 # Every corner is extracted with the updated rules, whose M1 to M7 capacitance is 10% over the kit's
 # (written by the four-lane kit update).
@@ -135,3 +136,24 @@ plusargs = ["+test=failed_macro +seed=1", "+test=failed_macro +seed=2", "+test=f
             "+test=two_macros +seed=1", "+test=alternating +seed=1", "+test=neighbour_rows +seed=1",
             "+test=map_commands +seed=1", "+test=map_commands_busy +seed=1", "+test=core_reset +seed=1",
             "+test=apb_reset +seed=1", "+test=latency +seed=1"]
+
+# The review cases at four lanes under full-rate READ hits, with a watch on the update buffer, and a case that takes
+# the general entries of the buffer in many orders
+[[extra_bench]]
+top = "lopburi_lanes4_review_tb"
+files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_256x64.sv",
+         "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x32.sv", "tb/lopburi_lanes4_review_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=review_case1 +seed=1", "+test=review_case2 +seed=1", "+test=review_case3 +seed=1",
+            "+test=review_case4 +seed=1", "+test=review_case5 +seed=1", "+test=review_case6 +seed=1",
+            "+test=buffer_entries +seed=1", "+test=buffer_entries +seed=2"]
+
+# Map commands against changing entries, in every other slot and in every slot, and tag rows rewritten around an
+# uncorrectable entry, with cmd_ready held to the four-lane accept rule
+[[extra_bench]]
+top = "lopburi_lanes4_cover_tb"
+files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_256x64.sv",
+         "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x32.sv", "tb/lopburi_lanes4_cover_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=map_contention +seed=1", "+test=map_contention +seed=2", "+test=map_contention_full +seed=1",
+            "+test=tag_write_back +seed=1", "+test=tag_write_back +seed=2", "+test=tag_write_back +seed=3"]
