@@ -251,11 +251,17 @@ checks: $(B)/eco/6_final.odb
 # Sign-off of the four-lane bank: the flow to GDS, the closing ECO on the routed database (what the flow left, with
 # the ECO stage of the two-lane bank and the four-lane settings) and its views, the supply entry points against the
 # committed file, the scan shift, the own checks and the whole sign-off run
-signoff: $(B)/eco/6_final.gds eco-views
+# The views, the scan shift and the own checks run beside the sign-off run, and each one's failure fails the target.
+signoff: $(B)/eco/6_final.gds $(B)/eco/6_final.spef
 	$(MAKE) power-sources-check
-	$(MAKE) scan-shift NETLIST=$(B)/eco/6_final.v
-	$(MAKE) checks
-	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@mkdir -p $(B)/logs
+	$(MAKE) eco-views > $(B)/logs/signoff_views.log 2>&1 & views=$$!; \
+	{ $(MAKE) scan-shift NETLIST=$(B)/eco/6_final.v && $(MAKE) checks; } > $(B)/logs/signoff_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); signed=$$?; \
+	wait $$views; viewed=$$?; wait $$checks; checked=$$?; \
+	tail -n 5 $(B)/logs/signoff_views.log; tail -n 12 $(B)/logs/signoff_checks.log; \
+	echo "signoff run exit $$signed, views exit $$viewed, scan shift and own checks exit $$checked"; \
+	test $$signed -eq 0 && test $$viewed -eq 0 && test $$checked -eq 0
 else
 # Sign-off from a clean checkout: the flow to GDS, the views, the project's own checks and the whole sign-off run,
 # then the same for the late update's ECO on the frozen database, and last the four-lane bank's sign-off
