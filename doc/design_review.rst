@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and
 recomputing its budgets. Each finding below was shown with a failing case and fixed in
 the plan, and the specification carries the fix as built. A finding is closed only when
-the test or run named for it has passed on the design as built (LANES = 2, and LANES = 4 for items 22 to 27). Until then
+the test or run named for it has passed on the design as built (LANES = 2, and LANES = 4 for items 22 to 30). Until then
 it is pending.
 
 Items 11 to 16 were worked through later, against the RTL as built, and were found
@@ -14,7 +14,8 @@ tests named for them are the review bench's cases. Items 17 to 21 concern the cl
 and the power grid, and were worked through after run R5. Their fixes are in the
 specification, run R6 covers items 17 to 20 and run E1 item 21. Items 22 to 27 concern
 the four-lane bank and were worked through on its plan before its RTL. Runs L2 and L3
-cover them, with the benches run at LANES = 4.
+cover them, with the benches run at LANES = 4. Items 28 to 30 came from the four-lane
+bank's first routed pass (L3) and are covered by its four-lane benches and run C1.
 
 Bench runs are named by their ``+test=`` argument, and every one passes at LANES = 2.
 The Murphi models and the update buffer's bound are checked by ``make model``, and every
@@ -386,6 +387,40 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - the tree's latency by region, run L3
      - closed. The decode block's tap serves 1,127 registers at a mean of 500.0 ps at
        SS, within 25 ps of every other region
+   * - 28
+     - Four-lane bank, after its first routed pass: the six review cases and the cover
+       cases ``map_contention`` and ``tag_write_back`` had not run at LANES = 4, because
+       the locked review and cover benches state the two-lane buffer and accept timing.
+     - serious
+     - Four-lane forms of both benches, written from the specification and run as extra
+       benches of the four-lane sign-off, with the map watch sized from LANES and held
+       to the bound of eight entries, and general entries 0 to 6 reached in at least two
+       allocation orders each.
+     - ``tb/lopburi_lanes4_review_tb.sv`` (review cases 1 to 6, ``buffer_entries``) and
+       ``tb/lopburi_lanes4_cover_tb.sv`` (``map_contention``, ``map_contention_full``,
+       ``tag_write_back``)
+     - open. 13 of 14 runs pass. ``map_contention_full`` fails on the frozen RTL: a
+       firmware clear of a row whose entry changes on every read never completes. It
+       stands in ``tb/pending`` until an RTL fix and a new freeze
+   * - 29
+     - Four-lane bank, run L3: the repair after routing saw +0.6 ps of hold at FF, and
+       sign-off read -6.0 ps at four scan inputs. The port budgets' reference register
+       was picked before any parasitics were read, 11.5 ps later at FF than sign-off's.
+     - serious
+     - The four-lane stages estimate or extract the wires before the constraints are
+       read, and a closing ECO mends on the routed database what is left under 2 ps.
+     - ``scripts/slack_correlation.tcl`` on L3 (every one of the 40 endpoints within
+       0.5 ps of sign-off) and run C1
+     - see run C1
+   * - 30
+     - Four-lane bank, run L3: seven pins at 0.3293 ns against the 0.32 ns slew limit at
+       SS, on one inverter with 16 loads over 130 µm that global route estimated at
+       0.317 ns.
+     - minor
+     - The repair after routing swaps to SLVT every driver within 10% of the limit, and
+       the closing ECO swaps any driver still over it.
+     - run C1
+     - see run C1
 
 The review also recomputed the following and found them within budget: the outline
 against the macro sizes and the pin count of each edge, the tag path, the address

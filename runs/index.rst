@@ -104,9 +104,16 @@ L2    2026-12-22  L1's placement   4      global route   -1.2      -1       +9.3
                                           tree +5.1)
 L3    2026-12-22  aedc04c          4      GDS and whole  +35.3     0        -6.0    0         0        12,782      84,371    ..
                   (RTL), 2b020d4          sign-off run
-                  (flow)                  (SIGNOFF FAIL:
-                                          hold, slew,
+                  (flow)                  (SIGNOFF
+                                          FAIL: hold,
+                                          slew,
                                           record)
+C1    2026-12-23  aedc04c          4      GDS after the  +35.0     0        +0.3    0         0        ..          ..        ..
+                  (RTL), a2fa358          closing ECO
+                  (flow)                  (flow's
+                                          figures after
+                                          the routed
+                                          repair)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -157,6 +164,9 @@ Records:
 * ``l3_four_lane_first_pass.rst`` (L3): the four-lane bank's first full pass from the
   frozen RTL, the accept stage's spare count that stopped its first start, and its
   sign-off.
+* ``c1_four_lane_closure.rst`` (C1): the causes of L3's hold and slew misses, the slack
+  correlation of L3's routed view with sign-off, the closing ECO, and the four-lane bank
+  rebuilt from synthesis with the fixes.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

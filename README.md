@@ -8,7 +8,7 @@ correction path at a fixed latency. An erasure map remembers a failed macro per 
 the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED protected,
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 The released design has two decode lanes (LANES = 2). A four-lane bank, one sector a
-cycle, is in progress and not signed off (section Four-lane bank below).
+cycle, is being closed and is not signed off (section Four-lane bank below).
 
 ![Floorplan of the ECO'd bank, cells and macros coloured by unit (run F1)](runs/f1_floorplan.png)
 
@@ -89,38 +89,40 @@ The late update's full cost is tabled in `doc/integration.rst`, section What the
 update costs. The ECO found nothing to change: R7 kept 35 ps of setup for the update,
 which took 17.8 ps of it, and no banned cell was in use.
 
-## Four-lane bank (in progress, not signed off)
+## Four-lane bank (closing, not signed off)
 
 The four-lane bank `lopburi_bank_lanes4` is the same top with LANES = 4, chosen by the define `LOPBURI_LANES=4` in
 `designs/lopburi_bank_lanes4.json`. It reads one sector a cycle (70.4 GB/s) and is built on the late kit update from
 synthesis on, in `build/lopburi_bank_lanes4/` (`make lanes4-<target>`). Every RTL change for it sits behind
-`LANES == 4`, and the two-lane bank's netlist is still release 1.1's, byte for byte, with no stage redone (run U1,
-`make netlist-check` in CI). At four lanes the erasure map's update buffer has eleven general entries and the accept
-stage reserves one for every command in flight, so no count update or mark change is lost (`doc/spec.rst`, section
-Writes and drops). The four-lane RTL is frozen at aedc04c with a die of 531.90 x 106.38 µm and a core of 529.74 x
-104.22 µm (`doc/spec.rst`, section Floorplan). It keeps the two-lane bank's grid, which its measured workload power
-leaves 5.7 mV inside the drop limit before routing (runs L1 and L2).
+`LANES == 4`, and the two-lane bank's netlist is still release 1.1's, byte for byte (run U1, `make netlist-check`
+in CI). At four lanes the erasure map's update buffer has eleven general entries and the accept stage reserves one
+for every command in flight, so no count update or mark change is lost (`doc/spec.rst`, section Writes and drops).
+The four-lane RTL is frozen at aedc04c with a die of 531.90 x 106.38 µm and a core of 529.74 x 104.22 µm
+(`doc/spec.rst`, section Floorplan), and it keeps the two-lane bank's grid (runs L1 and L2).
 
-Run L3 (runs/l3_four_lane_first_pass.rst) built the frozen RTL to GDS:
+Run L3 (runs/l3_four_lane_first_pass.rst) built the frozen RTL to GDS and missed hold at FF at four scan inputs and
+slew at SS at seven pins. Run C1 (runs/c1_four_lane_closure.rst) is the same RTL built again from synthesis with the
+fixes found on L3's databases (`doc/spec.rst`, section Closing the four-lane bank): the port budgets' reference
+register picked on estimated or extracted wires, SLVT drivers for slew after routing, and a closing ECO on the
+routed database. The four-lane forms of the review and cover benches found one RTL fault, so the bank is not signed
+off: under READ hits in every slot that change one row's map entry on every read, a firmware clear of that row
+never completes (`map_contention_full`, listed in `tb/pending`). Its fix needs a new RTL freeze and layout.
 
-| item | limit | four-lane bank (L3, aedc04c) |
+| item | limit | four-lane bank (C1, aedc04c RTL, a2fa358 flow) |
 |---|---|---|
-| read rate | 70.4 GB/s, 17.6 GB/s a lane | 70.407 GB/s on the workload run, four lanes |
+| read rate | 70.4 GB/s, 17.6 GB/s a lane | 70.407 GB/s on the workload run, four lanes (L3's bench, same RTL) |
 | hit latency | at most 12 cycles | 12 at most, 11 with no wait, on every run |
 | map updates lost | none (`CNT_DROPPED` 0) | 0 on every four-lane bench run; 60.2 GB/s with a failed macro at threshold 2, 36.2 GB/s at threshold 0 |
-| bench, coverage, mutants | pass | pass (main bench and four-lane bench; no mutant survives) |
-| cells | 150,000 at most | 74,687 synthesised, 76,794 placed, 84,371 after routing (sign-off's count) |
-| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.1 ps at global route, +35.3 ps by sign-off |
-| hold at FF | slack >= 0 | +9.3 ps at global route, -6.0 ps by sign-off at four `scan_in` ports (open) |
-| slew | 0.32 ns at SS | 7 pins at 0.3293 ns (open) |
+| bench, coverage, mutants | pass | main bench and four-lane bench pass; 13 of the 14 runs of the four-lane review and cover benches pass, `map_contention_full` fails (open) |
+| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.0 ps at global route, +35.0 ps after the routed repair (flow's extraction) |
+| hold at FF | slack >= 0 | +9.3 ps at global route, +0.3 ps after the routed repair and +3.0 ps after the closing ECO (flow's extraction, read as sign-off reads it) |
+| slew | 0.32 ns at SS | 0 pins over after the routed repair (flow's extraction) |
 | routing | clean | 0 violations after eight router passes |
-| static IR drop | 3% per rail | 2.18% (15.3 mV) before routing, on run L2's database; 2.02% (14.2 mV) by sign-off at 163.7 mW |
+| static IR drop | 3% per rail | 2.02% (14.2 mV) by sign-off at 163.7 mW on L3 |
 
-The whole sign-off run on `signoff/lopburi_bank_lanes4.toml` (46 minutes) ended in SIGNOFF FAIL with 26 checks
-passed, both modes: hold at FF misses by 6.0 ps at four scan inputs into their chains' first flops, seven pins of
-one lane's DEC logic are at 0.3293 ns against the 0.32 ns slew limit at SS, and `runs/signoff.csv` has no four-lane
-row yet. The three stand in `tb/pending`. Sign-off measured setup +35.3 ps at SS, 163.7 mW and a drop of 14.2 mV
-(2.02%), with DRC, LVS, routing, equivalence, gate-level simulation and the rest passing.
+C1's whole sign-off run was still going when this was written; its figures are in runs/c1_four_lane_closure.rst
+when it has ended. L3's whole sign-off run had hold at FF -6.0 ps at four scan inputs and seven pins at 0.3293 ns at
+SS, both traced to their causes on L3's databases (`doc/spec.rst`, section Closing the four-lane bank).
 
 ## Using it
 
@@ -138,7 +140,7 @@ row yet. The three stand in `tb/pending`. Sign-off measured setup +35.3 ps at SS
 | `make netlist-check` | synthesises the two-lane bank and fails unless the netlist's sha256 is release 1.1's (`flow/release_1_1_netlist.sha256`) |
 | `make lanes4-<target>` | any target above for the four-lane bank (the same as `make BANK=lanes4 BUILD_DIR=build/lopburi_bank_lanes4 <target>`), for example `lanes4-kit-update`, `lanes4-place`, `lanes4-gds`, `lanes4-views` |
 | `make lanes4-checks` | the four-lane bank's own checks: the updated kit against the installed one, no banned cell in the final database, start utilisation and SLVT share |
-| `make lanes4-signoff` | the four-lane flow to GDS and the views, its supply entry points as committed, the scan shift, its own checks and the whole `signoff run` of `signoff/lopburi_bank_lanes4.toml` |
+| `make lanes4-signoff` | the four-lane flow to GDS, the closing ECO on the routed database (`make lanes4-eco`), the supply entry points written from the run's grid against the committed file, then the ECO's views, the scan shift and the own checks beside the whole `signoff run` of `signoff/lopburi_bank_lanes4.toml` |
 | `make scan-shift` | shifts a pattern through every scan chain of the final netlist |
 | `make model` | the Murphi model checks (Debian package rumur; outside CI) |
 
@@ -203,6 +205,7 @@ on a bad input:
 | `scripts/decode_spread.tcl` (decode placement, wire and loop slack) | a database without routes: `FAIL the database holds neither detailed nor global routes`, exit 1 |
 | `scripts/rc_correlation.tcl` (estimate against extraction) | an empty build folder: `[ERROR FLW-0092] estimate current failed` |
 | `scripts/power_groups.py` (power by group from a power report) | a power figure `abc`: `unreadable line`, exit 1 |
+| `make power-sources-check` (the supply entry points written from the run's grid equal the committed file) | one committed entry point moved by 0.4 µm: `FAIL the supply entry points of this run's grid differ from the committed signoff/lopburi_bank_lanes4.power.toml: copy build/lopburi_bank_lanes4/power.toml to signoff/lopburi_bank_lanes4.power.toml, commit it and run again`, exit 1 |
 
 ## Contents
 
@@ -223,10 +226,11 @@ on a bad input:
 
 ## Open items
 
-The open items are listed in `tb/pending`, the one list the locked testbench allows. It holds two rows of the
-project's own, both for the four-lane bank: the two-lane bank's review and cover benches fail at LANES = 4
-(`make lanes4-locked-benches`), because they state the two-lane buffer and accept timing. Nothing in it concerns
-the two-lane bank. These are open or are weaknesses that the sign-off runs do not show:
+The open items are listed in `tb/pending`, the one list the locked testbench allows. Nothing in it concerns the
+two-lane bank. For the four-lane bank it holds the two-lane review and cover benches, which fail at LANES = 4
+(`make lanes4-locked-benches`) because they state the two-lane buffer and accept timing, the four-lane cover run
+`map_contention_full`, which fails on the frozen RTL and so stops the coverage and mutant checks, and the rows that
+run C1's sign-off leaves. These are open or are weaknesses that the sign-off runs do not show:
 
 - The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
   registers within a region spread over 25 to 49 ps (R6's tree, unchanged in R7 and E1).
@@ -243,19 +247,28 @@ the two-lane bank. These are open or are weaknesses that the sign-off runs do no
   decode block, and the routed mark loop keeps +45.3 ps at SS (R7) and +29.3 ps after the
   update (E1, flow's extraction). No routed run with the lanes held in the block was
   made, so the wire and power that the spread costs are not known.
-- LANES = 4 is not run by sign-off, and its update buffer can drop a mark (specification,
-  section Writes and drops). At LANES = 2 the buffer never holds more than two entries (a
+- At LANES = 2 the update buffer never holds more than two entries (a
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
-- The four-lane bank is not signed off (section Four-lane bank). Its outline is frozen in the specification, and
-  `scripts/check_floorplan.tcl` holds the four-lane databases to it from the commit after run L3 (L3's own
-  settings printed the outline as not checked; its database passes the check). Because every four-lane stage
-  hashes `flow/lanes4_settings.tcl`, the next four-lane build redoes every stage.
+- The four-lane bank is not signed off (section Four-lane bank). A firmware map command on a row whose entry changes
+  on every read at full rate never completes (`map_contention_full`); the fix needs a new RTL freeze and layout.
+  Coverage and mutants were last seen passing on a configuration without that run.
+- The two-lane ECO's sizing and buffering branch fails on a routed database: tried on L3's final database it stopped
+  in `repair_design` with EST-0104 (inconsistent parasitics state), and without the placement estimate with RSZ-0074.
+  The released ECO never took that branch (E1 and F4 needed only flavour swaps). The four-lane closing ECO
+  (`flow/lanes4_closing.tcl`) inserts its hold buffers with `insert_buffer` instead.
+- The port budgets' reference register is picked before any parasitics in the two-lane flow (the cause of L3's hold
+  miss, `doc/spec.rst`, section Closing the four-lane bank), which the released bank's +1.9 ps of hold at one scan
+  input reflects. The two-lane flow is left as released.
+- The four-lane repair after routing leaves slew within 10% of the limit where the driver is already SLVT; a larger
+  driver would need new wires.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
   (`tb/pending`). They state the two-lane buffer and accept timing, and the locked bench may not change.
-- The four-lane bench reaches at most seven of the eleven general entries, and the buffer search finds at most eight
-  held, so no bench run can see a fault in the logic of entries 8 to 10. The run that catches the clock-gate mutant
-  of entry 6 (`neighbour_rows`) does so through one allocation of that entry, which an RTL timing change could move.
+- The four-lane benches reach general entries 0 to 6, each in at least two allocation orders (`buffer_entries`), and
+  no run holds more than seven at once. The specification does not say which free entry a new row takes; the benches
+  see the lowest first, and with that rule and the buffer search's bound of eight held, entries 8 to 10 cannot be
+  reached and entry 7 needs eight held, which the search finds only with two firmware commands about ten edges
+  apart. A fault in the logic of entries 7 to 10 is therefore not seen by any bench run.
 - The four-lane decode block is sized from the four lanes and the whole erasure map unit, because the update buffer
   has no module of its own in the synthesis report. The placer puts the map control beside the map macro at the west
   end, and the lanes spread west of the block into the south band (runs/l3_place.png). The paths from DEC's
