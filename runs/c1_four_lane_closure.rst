@@ -145,7 +145,15 @@ during its first two passes the closing ECO was being tried on copies of L3's da
 beside it, on 4 to 8 more threads, and sign-off's bench check ran once by mistake. The
 closing ECO's own routing, for the six nets that its three buffers split, walked the whole
 die in each of its two passes, about half an hour a pass, with 21 violations after the
-first.
+first and one left after the second::
+
+  violation type: Metal Spacing
+    srcs: net:VDD net:clknet_0_pclk
+    bbox = (30.1900, 28.8990) - (30.2270, 28.9260) on Layer M2
+
+The net is the APB clock's root, which the closing ECO did not touch: the router moves
+neighbours of the nets it routes. The ECO's routing stage has one pass after its first
+(``eco_route_passes``), which is too few here, and it does not fail on a violation left.
 
 The layout of C1's final stage (``runs/c1_final.png``, drawn by
 ``scripts/layout_picture.tcl`` and ``.py`` from ``6_final.odb``, before the closing ECO's
