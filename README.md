@@ -260,6 +260,9 @@ run C1's sign-off leaves. These are open or are weaknesses that the sign-off run
 - The port budgets' reference register is picked before any parasitics in the two-lane flow (the cause of L3's hold
   miss, `doc/spec.rst`, section Closing the four-lane bank), which the released bank's +1.9 ps of hold at one scan
   input reflects. The two-lane flow is left as released.
+- The closing ECO's routing stage (`flow/eco_route.tcl`, shared with the two-lane ECO) runs two router passes and
+  does not fail on a violation left. In C1 it left one M2 spacing violation between VDD and the APB clock root,
+  which the ECO did not touch (runs/c1_four_lane_closure.rst).
 - The four-lane repair after routing leaves slew within 10% of the limit where the driver is already SLVT; a larger
   driver would need new wires.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
