@@ -411,7 +411,8 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
        read, and a closing ECO mends on the routed database what is left under 2 ps.
      - ``scripts/slack_correlation.tcl`` on L3 (every one of the 40 endpoints within
        0.5 ps of sign-off) and run C1
-     - see run C1
+     - closed. Sign-off of C1: hold +3.0, +12.3 and +23.2 ps at FF, TT and SS, and the
+       flow's routed view within 0.2 ps of it
    * - 30
      - Four-lane bank, run L3: seven pins at 0.3293 ns against the 0.32 ns slew limit at
        SS, on one inverter with 16 loads over 130 µm that global route estimated at
@@ -420,7 +421,8 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - The repair after routing swaps to SLVT every driver within 10% of the limit, and
        the closing ECO swaps any driver still over it.
      - run C1
-     - see run C1
+     - closed. Sign-off of C1: no pin over the limit, worst 0.2924 ns at SS and
+       0.3099 ns at FF
 
 The review also recomputed the following and found them within budget: the outline
 against the macro sizes and the pin count of each edge, the tag path, the address

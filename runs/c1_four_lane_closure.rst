@@ -163,8 +163,58 @@ and the map control sits beside the map macro at the west end.
 Sign-off
 --------
 
-C1's whole sign-off run started after the closing ECO's routing and was not finished
-when this record was written. Its configuration now runs the four-lane review and cover
-benches, and their failing run ``map_contention_full`` stops the coverage and mutant
-checks (``tb/pending``), so C1 can end in SIGNOFF OPEN at best.
+``make lanes4-signoff SIGNOFF_FLAGS=--record`` ran from 05:07 (after detailed routing) to
+08:04, the whole sign-off run taking about 57 minutes beside the views, the scan shift and
+the own checks, which passed (scan shift 27 of 27, SLVT 0.44%, 376 of 84,573 cells, start
+utilisation 48.12%, hand-off SDC within 0.0005 ps of the committed SDC). It ended::
 
+  SIGNOFF FAIL lopburi_bank_lanes4 (not signed off): 24 passed; failed: slack, electrical,
+  record; open: coverage, mutants
+
+Slack, electrical and record failed only because their rows in ``tb/pending`` found
+nothing to fail under them (``nothing fails under the pending row ...: remove the row``):
+hold at every corner, slew and the record passed. The rows for hold and slew are removed.
+Coverage and mutants are open on ``map_contention_full``. The 18 figures that ``--record``
+wrote to ``runs/signoff.csv`` were not committed, because the bank is not signed off and
+the RTL fix will move them; the record row stays in ``tb/pending``. Sign-off's figures:
+
+=============================  =====================  ====================================
+figure                         L3                     C1
+=============================  =====================  ====================================
+setup at SS                    +35.3 ps               +35.0 ps (``dec_q_candidate[15]`` of
+                                                      lane 1, from the map's view register)
+hold at FF                     -6.0 ps (4 ends)       +3.0 ps (``rsp_symbol[12]`` of column
+                                                      14, SI from the chain's last flop)
+hold at TT, SS                 +4.4, +10.8 ps         +12.3, +23.2 ps
+slew at SS, worst              0.3293 ns (7 over)     0.2924 ns (0 over)
+slew at FF, worst              0.2824 ns              0.3099 ns
+placed cells, cell area        84,371, 12,782 µm²     84,573, 12,797 µm²
+wire length                    729,775 µm             730,092 µm
+workload power                 163.7 mW               163.8 mW
+static drop VDD, VSS           2.02%, ..              2.02% (14.2 mV), 1.52% (10.6 mV)
+clock latency at SS, skew      482 ps, ..             484 ps, 64 ps
+DRC, LVS, routing              pass                   pass (DRC on 119 of 594 windows)
+=============================  =====================  ====================================
+
+The slew worst at FF, 0.3099 ns, lies within 4% of the limit on a pin that the repair
+judges at SS only. Correlation of C1's routed view (the repair's database, before the
+closing ECO's three buffers) with sign-off's figures of the ECO'd database, over sign-off's
+20 worst setup and 20 worst hold endpoints: at most 0.1 ps apart at setup and 0.2 ps at
+hold. The first rows of each:
+
+======  =========  ======  =========  ==================================================
+check   sign-off   flow    flow       endpoint
+        (ps)       (ps)    minus
+                           sign-off
+======  =========  ======  =========  ==================================================
+setup        35.0    35.0        0.0  ``u_decode.g_lane[1].u_lane.dec_q_candidate[15]_reg/D``
+setup        35.1    35.1        0.0  ``u_decode.decision_mark[14]_reg/D``
+setup        35.1    35.1        0.0  ``u_decode.g_lane[1].u_lane.dec_q_candidate[11]_reg/D``
+setup        35.2    35.2        0.0  ``u_decode.g_lane[0].u_lane.pre_q_n1_inverse[6]_reg/D``
+setup        35.3    35.3        0.0  ``u_decode.decision_mark[4]_reg/D``
+hold          3.0     3.0        0.0  ``g_column[14].u_column.rsp_symbol[12]_reg/SI``
+hold          3.0     3.0        0.0  ``g_column[2].u_column.u_sram.u_macro/wd_in[27]``
+hold          3.1     3.1        0.0  ``g_column[2].u_column.u_sram.u_macro/wd_in[26]``
+hold          3.2     3.2        0.0  ``g_column[2].u_column.u_sram.u_macro/wd_in[10]``
+hold          3.4     3.4        0.0  ``g_column[7].u_column.g_response.g_stage[3].symbol[30]_reg/D``
+======  =========  ======  =========  ==================================================

@@ -108,12 +108,13 @@ L3    2026-12-22  aedc04c          4      GDS and whole  +35.3     0        -6.0
                                           FAIL: hold,
                                           slew,
                                           record)
-C1    2026-12-23  aedc04c          4      GDS after the  +35.0     0        +0.3    0         0        ..          ..        ..
-                  (RTL), a2fa358          closing ECO
-                  (flow)                  (flow's
-                                          figures after
-                                          the routed
-                                          repair)
+C1    2026-12-23  aedc04c          4      closing ECO,   +35.0     0        +3.0    0         0        12,797      84,573    52.5
+                  (RTL), a2fa358          whole
+                  (flow)                  sign-off run
+                                          (hold and
+                                          slew pass;
+                                          coverage and
+                                          mutants open)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:

@@ -114,15 +114,18 @@ never completes (`map_contention_full`, listed in `tb/pending`). Its fix needs a
 | hit latency | at most 12 cycles | 12 at most, 11 with no wait, on every run |
 | map updates lost | none (`CNT_DROPPED` 0) | 0 on every four-lane bench run; 60.2 GB/s with a failed macro at threshold 2, 36.2 GB/s at threshold 0 |
 | bench, coverage, mutants | pass | main bench and four-lane bench pass; 13 of the 14 runs of the four-lane review and cover benches pass, `map_contention_full` fails (open) |
-| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.0 ps at global route, +35.0 ps after the routed repair (flow's extraction) |
-| hold at FF | slack >= 0 | +9.3 ps at global route, +0.3 ps after the routed repair and +3.0 ps after the closing ECO (flow's extraction, read as sign-off reads it) |
-| slew | 0.32 ns at SS | 0 pins over after the routed repair (flow's extraction) |
+| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.0 ps at global route, +35.0 ps by sign-off |
+| hold at FF, TT, SS | slack >= 0 | +3.0, +12.3, +23.2 ps by sign-off (the flow's routed view within 0.2 ps of it) |
+| slew | 0.32 ns | 0 pins over at every corner by sign-off; worst 0.2924 ns at SS, 0.3099 ns at FF |
 | routing | clean | 0 violations after eight router passes |
-| static IR drop | 3% per rail | 2.02% (14.2 mV) by sign-off at 163.7 mW on L3 |
+| static IR drop | 3% per rail | VDD 2.02% (14.2 mV), VSS 1.52% (10.6 mV) by sign-off at 163.8 mW |
+| cells, SLVT | 150,000 at most; SLVT at most 32% | 74,687 synthesised, 84,573 after routing (sign-off's count); SLVT 0.44%, own check |
 
-C1's whole sign-off run was still going when this was written; its figures are in runs/c1_four_lane_closure.rst
-when it has ended. L3's whole sign-off run had hold at FF -6.0 ps at four scan inputs and seven pins at 0.3293 ns at
-SS, both traced to their causes on L3's databases (`doc/spec.rst`, section Closing the four-lane bank).
+C1's whole sign-off run (`make lanes4-signoff`, 57 minutes) passed every check but coverage and mutants, which are
+open on `map_contention_full`, with DRC, LVS, routing, equivalence, gate-level simulation, crossings and IR among
+the passes. It ended in SIGNOFF FAIL only because the `tb/pending` rows for L3's hold and slew misses found nothing
+left to fail, and they are removed. Its figures are not recorded in `runs/signoff.csv`, since the bank is not
+signed off.
 
 ## Using it
 
@@ -205,6 +208,7 @@ on a bad input:
 | `scripts/decode_spread.tcl` (decode placement, wire and loop slack) | a database without routes: `FAIL the database holds neither detailed nor global routes`, exit 1 |
 | `scripts/rc_correlation.tcl` (estimate against extraction) | an empty build folder: `[ERROR FLW-0092] estimate current failed` |
 | `scripts/power_groups.py` (power by group from a power report) | a power figure `abc`: `unreadable line`, exit 1 |
+| `scripts/slack_correlation.tcl` (the flow's slack of sign-off's 20 worst setup and hold endpoints beside sign-off's) | an empty sign-off timing folder: `no sign-off timing facts at .../SS/sta.tsv`, exit 1 |
 | `make power-sources-check` (the supply entry points written from the run's grid equal the committed file) | one committed entry point moved by 0.4 µm: `FAIL the supply entry points of this run's grid differ from the committed signoff/lopburi_bank_lanes4.power.toml: copy build/lopburi_bank_lanes4/power.toml to signoff/lopburi_bank_lanes4.power.toml, commit it and run again`, exit 1 |
 
 ## Contents
