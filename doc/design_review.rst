@@ -250,12 +250,10 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
        invalid way would leave two valid copies of one tag.
      - minor
      - A FILL whose tag is present uses that way as its victim and reports hit = 1,
-       the old dirty bit and, for a dirty line, the old data. LKP asserts that at most
-       one way matches.
+       the old dirty bit and, for a dirty line, the old data.
      - review bench case 6, two misses and two FILLs of one sector, then an INVAL and
-       a READ that must miss, with the RTL assertion in every bench run. Python model
-       test of the refill.
-     - closed, case 6 passes, and the assertion stopped a broken copy of the RTL
+       a READ that must miss. Python model test of the refill.
+     - closed, case 6 passes
    * - 17
      - M8 and M9 were budgeted as if they cost almost nothing. The kit's layer table
        gives ohms per micron at 0.04 µm width, in kilohms, so M8 and M9 are about

@@ -182,6 +182,7 @@ module lopburi_apb #(
   logic transfer_active;
   logic core_wait;
   logic core_started;
+  logic pready_q;
   logic new_transfer;
   logic completing;
   logic can_start;
@@ -211,23 +212,23 @@ module lopburi_apb #(
       transfer_active <= 1'b0;
       core_wait <= 1'b0;
       core_started <= 1'b0;
-      apb_pready <= 1'b0;
+      pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else if (!apb_psel) begin
       transfer_active <= 1'b0;
       core_wait <= 1'b0;
       core_started <= 1'b0;
-      apb_pready <= 1'b0;
+      pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (completing) begin
       transfer_active <= 1'b0;
-      apb_pready <= 1'b0;
+      pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
     end else if (new_transfer) begin
       transfer_active <= 1'b1;
       if (register_local || access_error || !core_up_sync) begin
-        apb_pready <= 1'b1;
+        pready_q <= 1'b1;
         apb_pslverr <= access_error || !register_local;
         if (local_read && !access_error) begin
           apb_prdata <= (word_address == WORD_ID) ? ID_VALUE : {24'd0, irq_mask};
@@ -242,13 +243,13 @@ module lopburi_apb #(
       if (answer_seen) begin
         core_wait <= 1'b0;
         core_started <= 1'b0;
-        apb_pready <= 1'b1;
+        pready_q <= 1'b1;
         apb_pslverr <= 1'b0;
         apb_prdata <= apb_pwrite ? '0 : answer_data;
       end else if (!core_up_sync) begin
         core_wait <= 1'b0;
         core_started <= 1'b0;
-        apb_pready <= 1'b1;
+        pready_q <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= '0;
       end else if (start_request) begin
@@ -256,6 +257,9 @@ module lopburi_apb #(
       end
     end
   end
+
+  // The reset takes apb_pready low from the edge at which it rises, so no transfer completes in it.
+  assign apb_pready = pready_q && !rst;
 
   // request toggle
   // It has no reset. It is held through our reset, since a change there could look like a request to a core that

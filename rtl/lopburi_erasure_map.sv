@@ -456,6 +456,7 @@ module lopburi_erasure_map
   end
 
   logic [ENTRIES-1:0] insert_match;
+  logic [ENTRIES-1:0] update_match;
   logic [HISTORY-1:0] insert_written;
   logic [ENTRIES-1:0] release_entry;
   logic [GENERAL-1:0] free_general;
@@ -474,6 +475,15 @@ module lopburi_erasure_map
   end
 
   assign release_entry = write_now ? write_pick : '0;
+
+  // The firmware entry leaves at its write even when a decision for its row comes at the same edge, and that
+  // decision takes a general entry. Kept in place like a general entry, it would stay while reads of its row decide
+  // at every free slot, and the next command, which needs it empty, would never launch.
+  always_comb begin
+    update_match = insert_match;
+    update_match[FIRMWARE] = insert_match[FIRMWARE] && !release_entry[FIRMWARE];
+  end
+
   assign free_general = ~entry_valid[GENERAL-1:0] | release_entry[GENERAL-1:0];
   assign evictable = entry_valid[GENERAL-1:0] & ~entry_urgent[GENERAL-1:0];
 
@@ -486,8 +496,8 @@ module lopburi_erasure_map
     allocate_entry = '0;
     count_dropped_now = 1'b0;
     if (insert_decision || insert_command) begin
-      if (|insert_match) begin
-        update_entry = insert_match;
+      if (|update_match) begin
+        update_entry = update_match;
       end else if (insert_command) begin
         allocate_entry[FIRMWARE] = 1'b1;
       end else if (|free_general) begin
@@ -642,8 +652,14 @@ module lopburi_erasure_map
       end
     end
 
+    // The firmware entry is written in every free slot that finds it valid, since no command launches then.
+    logic firmware_written;
+
+    assign firmware_written = free_slot && entry_valid[FIRMWARE];
+
     assign write_ready = !command_wait && !entry_valid[FIRMWARE] && (|entry_valid[GENERAL-1:0]);
-    assign insert_allocates = insert_decision ? !(|decision_match)
+    assign insert_allocates = insert_decision ? !(|decision_match[GENERAL-1:0])
+                                                && !(decision_match[FIRMWARE] && !firmware_written)
                             : (!insert_command && insert_rewrite && !(|rewrite_match) && !(|rewrite_written));
     assign insert_keeps_written = insert_decision ? (|(decision_match[GENERAL-1:0] & write_pick[GENERAL-1:0]))
                                 : (insert_command && (|(command_match[GENERAL-1:0] & write_pick[GENERAL-1:0])));
@@ -664,6 +680,7 @@ module lopburi_erasure_map
         assert (!count_dropped_now);
         assert ($countones(taken) <= 1 && $countones(freed) <= 1);
         assert (written == (write_now && !write_pick[FIRMWARE]));
+        assert (firmware_written == release_entry[FIRMWARE]);
         assert ((int'(written) - int'(held)) == ($countones(freed) - $countones(taken)));
       end
     end

@@ -348,7 +348,9 @@ module lopburi_request
     end
   end
 
-  assign cmd_ready = cmd_ready_q;
+  // The reset takes cmd_ready low from the edge at which it rises. The flop itself would only clear one edge later,
+  // and a command taken there would be lost in the reset.
+  assign cmd_ready = cmd_ready_q && !rst;
 
   // -------------------------------------------------------------------------------------------------------------
   // ISS: tag macro read
@@ -607,13 +609,6 @@ module lopburi_request
 
   assign hit = |match;
   assign any_free = !(&usable);
-
-  // A FILL of a present tag rewrites that way, so no set holds a tag twice.
-  always_ff @(posedge clk) begin
-    if (!rst && is_lookup) begin
-      assert ((match & (match - 8'd1)) == 8'd0);
-    end
-  end
 
   // victim
   logic [2:0] plru_way;

@@ -20,6 +20,7 @@ module lopburi_response
   localparam int DEPTH = 6 + decode_extra(LANES);
 
   logic    stage_valid [DEPTH];
+  logic    rsp_valid_q;
   status_t stage_status [DEPTH];
 
   always_ff @(posedge clk) begin
@@ -27,15 +28,18 @@ module lopburi_response
       for (int s = 0; s < DEPTH; s++) begin
         stage_valid[s] <= 1'b0;
       end
-      rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
     end else begin
       stage_valid[0] <= lookup_valid;
       for (int s = 1; s < DEPTH; s++) begin
         stage_valid[s] <= stage_valid[s - 1];
       end
-      rsp_valid <= stage_valid[DEPTH - 1];
+      rsp_valid_q <= stage_valid[DEPTH - 1];
     end
   end
+
+  // Low from the edge at which the reset rises, like cmd_ready
+  assign rsp_valid = rsp_valid_q && !rst;
 
   for (genvar s = 0; s < DEPTH; s++) begin : g_stage
     logic    stage_clock;
