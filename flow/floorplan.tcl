@@ -16,7 +16,9 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesised area
+# Outline
+# The outline was sized at RTL freeze from the synthesised area and is kept since, so that a later RTL fix changes
+# neither the footprint nor the pins' edges. The area is still summed for the report.
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -28,20 +30,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($macro_area + $cell_area) / $utilisation}]
-
-# The die is 5:1 and the core sits inside it by the margin: (5h - 2m)(h - 2m) = core area.
-set m $core_margin
-set die_height [expr {(12.0 * $m + sqrt(144.0 * $m * $m - 20.0 * (4.0 * $m * $m - $core_target))) / 10.0}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
-set core_width [expr {$die_width - 2 * $m}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+set die_box [dict get $frozen_outline die]
+set core_box [dict get $frozen_outline core]
+lassign $core_box m core_bottom core_right core_top
+lassign $die_box die_left die_bottom die_width die_height
+set core_width [expr {$core_right - $m}]
+set core_height [expr {$core_top - $core_bottom}]
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Macros by master, data macros ordered by their column index

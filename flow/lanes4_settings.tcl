@@ -82,5 +82,5 @@ set decode_unit {(?:lopburi_decode_lane|lopburi_erasure_map)}
 # Sign-off level
 set power_file signoff/${design}_lanes4.power.toml
 
-# Outline fixed at the four-lane RTL freeze (see the specification's Floorplan section), for the floorplan check
+# Outline fixed at the four-lane RTL freeze (see the specification's Floorplan section)
 set frozen_outline {die {0 0 531.90 106.38} core {1.08 1.08 530.82 105.30}}

@@ -94,6 +94,8 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRH
 set utilisation 0.48
 set aspect_ratio 5.0
 set core_margin 1.08
+# Outline fixed at RTL freeze (see the specification's Floorplan section)
+set frozen_outline {die {0 0 523.80 104.76} core {1.08 1.08 522.72 103.68}}
 # Share of the free height below the macro row (DQ, data pipeline, correction and response flops)
 set south_band_share 0.5
 # Column order from west to east by g_column index: data positions 4..11, check 0 1, decode block, check 2 3, data 12..19

@@ -28,14 +28,9 @@ set ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio} {
   fail "outline [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um is [format %.3f $ratio]:1"
 }
-# The outline was fixed at RTL freeze (see the specification's Floorplan section). Settings whose frozen_outline
-# is empty have no fixed outline yet, and their outline is only printed.
-if {![info exists frozen_outline]} {
-  set frozen_outline {die {0 0 523.80 104.76} core {1.08 1.08 522.72 103.68}}
-}
-if {![llength $frozen_outline]} {
-  puts [format "NOT CHECKED outline: no frozen outline in the settings, die %.3f x %.3f um, core %.3f x %.3f um" \
-    [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+# The outline was fixed at RTL freeze (see the specification's Floorplan section).
+if {![info exists frozen_outline] || ![llength $frozen_outline]} {
+  fail "settings: no frozen outline"
 }
 foreach {name frozen} $frozen_outline {
   set box [expr {$name eq "die" ? $die : $core}]
