@@ -131,5 +131,10 @@ reason = "held answer data, sampled by apb_prdata at least two pclk edges after 
 # Inputs that no register reads (the specification's APB register table)
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot[*]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[2*]", "apb_pwdata[30]", "apb_pwdata[31]"]
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pprot[*]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+  "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]",
+  "apb_pwdata[30]", "apb_pwdata[31]"
+]
 reason = "registers are word aligned, PPROT is ignored, and no writable register field uses write data bits 13 to 15 or 18 to 31"
