@@ -162,3 +162,12 @@ files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_
 timescale = "1ns/1ps"
 plusargs = ["+test=map_contention +seed=1", "+test=map_contention +seed=2", "+test=map_contention_full +seed=1",
             "+test=tag_write_back +seed=1", "+test=tag_write_back +seed=2", "+test=tag_write_back +seed=3"]
+
+# Handshake outputs at the edge at which each synchronised reset acts, over fall times and phases, and a tag entry
+# miscorrected into a copy of another in the same set
+[[extra_bench]]
+top = "lopburi_corner_tb"
+files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_256x64.sv",
+         "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_256x32.sv", "tb/lopburi_corner_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=core_reset_edge", "+test=apb_reset_edge", "+test=tag_copy_hit"]
