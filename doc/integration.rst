@@ -127,6 +127,12 @@ corner's Liberty model therefore contains the macros' typical delays, and every 
 or power figure that involves a macro is an estimate. The macro cells in the GDS are
 empty, because the kit has no layout for them.
 
+The sign-off configurations simulate the macros with the models in ``tb/models``, which
+apply the read masks and upsets of ``lopburi_fault_pkg``. The package's arrays have no
+initial value, so a two-state simulator that starts variables at random would inject
+random faults from the first read. A bench that uses the macro models in ``tb/models``
+calls ``lopburi_fault_pkg::clear_all()`` at time 0.
+
 ``scripts/check_views.py`` runs at the end of both view targets. It compares the ports
 of the netlist, the DEF, the LEF and each Liberty model (names and directions), the
 LEF's size and pin shapes against the DEF (layer and centre of every shape, supplies
@@ -261,8 +267,10 @@ both       shift   10 ns             3.0 ns in and out on every port
 =========  ======  ================  ==================================================
 
 ``clk`` and ``pclk`` are asynchronous, and every path between them ends in the bank's
-own synchronisers, so the chip needs no relation between the two. The ``pclk`` tree
-stays at the west end, where the APB logic sits. Run R6's clock tree stage
+own synchronisers, so the chip needs no relation between the two. ``pclk`` may be
+stopped between APB transfers, and ``clk`` while no command is in flight and no
+core-bound APB access is open. The ``pclk`` tree stays at the west end, where the APB
+logic sits. Run R6's clock tree stage
 (``scripts/clock_report.tcl`` on ``6_cts.odb``) measured these ``clk`` latencies from
 the pin to the registers.
 
@@ -306,8 +314,8 @@ bounds the path from each pin to its synchroniser itself, so the chip can drive 
 resets from any clock domain or none.
 
 After ``rst_n`` rises, an init sweep of 256 ``clk`` cycles clears every tag and map
-entry, and ``cmd_ready`` rises 259 ``clk`` cycles after the release. A command taken at
-that edge is served normally.
+entry, and ``cmd_ready`` is driven high at the 259th ``clk`` edge after the release, so
+the first command can be taken at the 260th and is served normally.
 
 =================  =================================  ================================
 port               core reset and init sweep          APB reset

@@ -186,9 +186,10 @@ READ hits                one every other cycle,           one a cycle, 70.4 GB/s
                          35.2 GB/s (17.6 GB/s a lane)
 =======================  ===============================  ========================
 
-At LANES = 2 ``cmd_ready`` is high at an edge only if it was low at the edge before, no
-command is queued and the next issue slot is free, so every command issues at the edge
-after the one at which it was taken and never waits.
+After the init sweep, at LANES = 2 ``cmd_ready`` is high at an edge exactly when it was
+low at the edge before, no command is queued and the next issue slot is free, unless a
+map bubble takes that edge. Every command therefore issues at the edge after the one at
+which it was taken and never waits.
 
 At LANES = 4 ``cmd_ready`` may be high at every edge, and a command waits one cycle
 when its issue slot is taken. A stream of READ hits then runs at one command a cycle,
@@ -448,8 +449,9 @@ bits     field     meaning
 
 MAP_DATA holds mark_valid in bit 0, mark_pos in [5:1], cand_pos in [10:6] and count
 in [18:11], and reads 0 above. An entry found uncorrectable reads as 0, sets MAP_ERROR
-and is rewritten clear, unless a newer entry of the row is pending, which MAP_DATA then
-shows. A single-bit error in an entry is corrected in MAP_DATA and left in the map.
+and is rewritten clear (at LANES = 4 by the next checked read of the row, not by a
+``MAP_CMD`` read or clear), unless a newer entry of the row is pending, which MAP_DATA
+then shows. A single-bit error in an entry is corrected in MAP_DATA and left in the map.
 
 Some APB accesses
 -----------------
@@ -474,15 +476,16 @@ Responses presented before the synchronised reset asserts are valid. From then o
 every command taken earlier that has not had its response is dropped with no
 response, ``rsp_valid`` and ``cmd_ready`` are low, and every ``clk``-domain register
 returns to its reset value (``rsp_status`` is 0). After release an init sweep of 256
-cycles clears all tag entries and map entries. ``cmd_ready`` rises one cycle after it
-ends, 259 ``clk`` cycles after ``rst_n`` rises, and a command taken at that first edge
-is served normally (every way invalid, every map entry clear, PLRU bits 0, threshold
-16).
+cycles clears all tag entries and map entries. ``cmd_ready`` is driven high at the 259th
+``clk`` edge after ``rst_n`` rises, one cycle after the sweep ends, so the first command
+can be taken at the 260th and is served normally (every way invalid, every map entry
+clear, PLRU bits 0, threshold 16).
 
 A ``clk``-domain APB access during the reset or the sweep, or in flight when the reset
 asserts, completes with ``apb_pslverr``. It has no effect, or its effect is erased by
-the reset. Such accesses keep failing until the ``pclk`` side has seen the end of the
-sweep, up to three ``pclk`` cycles after it. ID and IRQ_MASK are not affected, and
+the reset. The ``pclk`` side sees the core down within three ``pclk`` cycles after the
+core reset acts. Such accesses keep failing until the ``pclk`` side has seen the end of
+the sweep, up to three ``pclk`` cycles after it. ID and IRQ_MASK are not affected, and
 ``apb_irq`` falls once the cleared IRQ_STATUS has been synchronised.
 
 APB reset
@@ -494,8 +497,12 @@ asserted. A ``clk``-domain write in flight when ``presetn`` falls may or may not
 effect, and its answer is dropped. A read in flight has no effect. After the release
 the ``pclk`` side settles for 31 ``pclk`` cycles before it passes a request to the
 core. A ``clk``-domain access that is still selected at the release, or starts right
-after it, waits with ``apb_pready`` low and completes normally, after about 35 wait
-states when it started in the first cycle. ID and IRQ_MASK answer at once.
+after it, waits with ``apb_pready`` low and completes normally. With the clocks at
+909 ps and 5 ns, an access whose setup phase falls at the first ``pclk`` edge after
+``presetn`` rises takes 36 wait states, and one fewer for each edge later that it starts
+while the handshake settles. A core-bound write that stays selected through an APB reset
+can take effect twice, before the reset and after the release. ID and IRQ_MASK answer at
+once.
 
 Scan
 ====

@@ -118,8 +118,8 @@ commands.
 A FILL whose tag is already present in a valid entry takes that way as its victim, so
 refilling a sector replaces it in place and a set never holds two valid copies of a tag.
 Two copies could only come from a tag entry with three or more bad bits that SEC-DED
-miscorrects into a copy of another entry. ``lopburi_request`` asserts that at most one
-way matches in LKP.
+miscorrects into a copy of another entry. LKP then uses the lower of the two ways, as
+for any hit.
 
 Replacement is tree pseudo-LRU, 7 bits per set, 448 flops in total. The state is kept
 in flops, not in the tag macro, and is read and updated in LKP.
@@ -201,19 +201,20 @@ Every edge of ``clk`` is one issue slot. The following rules fix what issues in 
    The tag row itself is written only for a FILL, a WRITE hit or an INVAL hit. A waiting
    map bubble may take the blocked slot.
 #. ``cmd_ready`` comes from a flop, so the bank decides one edge ahead whether a command
-   taken at the next edge can issue in time. The rule depends on LANES.
+   taken at the next edge can issue in time. The rule depends on LANES and applies once
+   the init sweep has ended.
 
-   * At LANES = 4, ``cmd_ready`` is high at edge *e* + 1 only if the entries still
+   * At LANES = 4, ``cmd_ready`` is high at edge *e* + 1 exactly when the entries still
      queued after edge *e* and one new command all find free slots, the new one at
-     *e* + 2 or *e* + 3. The issue queue holds two entries, and no command waits more
-     than one cycle. The map's update buffer must also have room for the new command
-     (see Writes and drops). When it has not, ``cmd_ready`` is held low until the
-     issue queue is empty, so that a slot without a read follows and no command
-     already accepted is delayed.
-   * At LANES = 2, ``cmd_ready`` is high at edge *e* + 1 only if the queue is empty
-     after edge *e*, slot *e* + 2 is free and ``cmd_ready`` was low at edge *e*. It is
-     therefore never high at two edges in a row, and every command issues at the edge
-     after the one at which it was taken.
+     *e* + 2 or *e* + 3, and the map's update buffer has room for the new command (see
+     Writes and drops), unless a map bubble takes that edge (rule 4). The issue queue
+     holds two entries, and no command waits more than one cycle. When the buffer has
+     no room, ``cmd_ready`` is held low until the issue queue is empty, so that a slot
+     without a read follows and no command already accepted is delayed.
+   * At LANES = 2, ``cmd_ready`` is high at edge *e* + 1 exactly when the queue is empty
+     after edge *e*, slot *e* + 2 is free and ``cmd_ready`` was low at edge *e*, unless
+     a map bubble takes that edge (rule 4). It is therefore never high at two edges in
+     a row, and every command issues at the edge after the one at which it was taken.
 
 #. When the map control raises ``bubble_request`` and no bubble is in flight, the next
    chance to accept goes to a bubble instead of a command, and ``cmd_ready`` is low at
@@ -472,7 +473,11 @@ of general entries, four at LANES = 2 and eleven at LANES = 4, with one more ent
 for a firmware command so that a command never waits for room. The buffer holds at most
 one entry per row, and at most one update is inserted at each edge.
 
-#. An update of a row that is already buffered replaces that entry.
+#. An update of a row that is already buffered replaces that entry, except at the edge
+   at which the firmware entry is written: an update of its row then takes a general
+   entry, and the firmware entry leaves. Replaced in place, it could stay for as long as
+   reads of its row decide at every free slot, and the next firmware command, which
+   waits for it to be free, would never read its row.
 #. An update of a new row takes a free entry, or the entry that is being written to the
    map at the same edge.
 #. When there is no room, the update is dropped, counted in ``CNT_DROPPED`` and the
@@ -539,6 +544,10 @@ rows reached a count of 255)
 two failed macros in one row                           2,000       2,000         70.4
 corrections alternating between the ways of a row      3,000       3,000         70.4
 =====================================================  ==========  ============  =========
+
+The two failed-macro runs (``+test=failed_macro`` and ``+test=failed_macro_off``, seed 1)
+read every line of the 64 sets once in a random order, and then lines picked at random,
+3,000 more at threshold 2 and 66,000 at threshold 0. The rates depend on that order.
 
 In every run ``CNT_DROPPED`` stayed 0 and each row's entry was the one the rules give
 (marked at the failed position at threshold 2, the exact count at threshold 0). The last
@@ -730,7 +739,11 @@ while it sees the APB side down.
 
 No port accepts a transfer while the logic behind it is in reset. ``cmd_ready`` is low
 during a core reset and the sweep. During an APB reset ``apb_pready`` is low and no
-transfer completes.
+transfer completes. Each of ``cmd_ready``, ``rsp_valid`` and ``apb_pready`` is its flop
+ANDed with the inverted synchronised reset of its domain. The reset clears the flop only
+at the edge after it rises, and without the gate a command or APB transfer could be
+taken at that edge, into logic that is being reset. The gate takes its reset from the
+synchroniser's second stage, since the first stage may feed nothing but the second.
 
 Number of lanes
 ===============

@@ -50,6 +50,8 @@ const
   RULE_WRITE_HISTORY: true;
   -- a firmware change goes to an entry of its own, and the command waits for it to be free
   RULE_FIRMWARE_ENTRY: true;
+  -- the firmware entry leaves at its write, and a decision for its row at that edge takes a general entry
+  RULE_FIRMWARE_LEAVES: true;
   -- the view registered in PRE takes a firmware result made in DEC in the same cycle
   RULE_FIRMWARE_FORWARD: true;
   -- a command is accepted only while a free general entry is left beyond the commands in flight
@@ -196,6 +198,7 @@ var
   pick: index_t;
   picked: boolean;
   released: array [index_t] of boolean;
+  firmware_written: boolean;
   placed: boolean;
   place: index_t;
   evicted: boolean;
@@ -334,6 +337,8 @@ begin
   end;
   history[0] := wrote;
 
+  firmware_written := released[FIRMWARE];
+
   -- insert of the decision registered at the last edge: same row, a free or released entry, a count pushed out
   evicted := false;
   undefine evicted_row;
@@ -342,7 +347,11 @@ begin
     placed := false;
     undefine place;
     for i: index_t do
-      if !placed & buffer[i].valid & buffer[i].row = decision.row then place := i; placed := true; end;
+      if !placed & buffer[i].valid & buffer[i].row = decision.row
+         & !(RULE_FIRMWARE_LEAVES & i = FIRMWARE & released[FIRMWARE]) then
+        place := i;
+        placed := true;
+      end;
     end;
     if !placed & decision.fw & RULE_FIRMWARE_ENTRY then
       assert !buffer[FIRMWARE].valid | released[FIRMWARE] "firmware entry taken";
@@ -379,6 +388,8 @@ begin
   for i: index_t do
     if released[i] then clear_update(buffer[i]); end;
   end;
+  assert !firmware_written | !buffer[FIRMWARE].valid | buffer[FIRMWARE].fw & decision.fw
+    "firmware entry kept after its write";
 
   -- the reference falls back to what is still held, and the read or firmware command whose view took the lost
   -- update at this edge is excused
