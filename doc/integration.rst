@@ -267,7 +267,8 @@ both       shift   10 ns             3.0 ns in and out on every port
 =========  ======  ================  ==================================================
 
 ``clk`` and ``pclk`` are asynchronous, and every path between them ends in the bank's
-own synchronisers, so the chip needs no relation between the two. ``pclk`` may be
+own synchronisers, so the chip needs no relation between the two. The wait-state
+figures of the interface are for 909 ps and 5 ns. ``pclk`` may be
 stopped between APB transfers, and ``clk`` while no command is in flight and no
 core-bound APB access is open. The ``pclk`` tree stays at the west end, where the APB
 logic sits. Run R6's clock tree stage
