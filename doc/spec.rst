@@ -820,8 +820,7 @@ core needs (macro area + cell area) / 0.48, which is 25,658 / 0.48 = 53,454 µm�
 is 5:1 and the core sits *m* = 1.08 µm (four rows) inside it on every side, so the die
 height *h* solves (5h - 2m)(h - 2m) = core area, which gives h = 104.70 µm. The core
 height, h - 2m = 102.54 µm, is rounded to whole rows of 0.27 µm (380 rows, 102.60 µm) and
-the die width, 5h, to the 0.054 µm site. The flow repeats this at every run from the
-netlist it reads.
+the die width, 5h, to the 0.054 µm site.
 
 RTL freeze
 ----------
@@ -836,9 +835,13 @@ core       521.64          102.60           53,520
 =========  ==============  ===============  ==========
 
 The core is placed at (1.08, 1.08) in the die, and the starting utilisation is 25,658 /
-53,520 = 47.9%. ``scripts/check_floorplan.tcl`` fails a database with any other die or
-core. After the freeze an RTL change needs a reason from a report, a review or a failing
-test, and its commit message cites it.
+53,520 = 47.9%. The floorplan stage takes this outline from ``frozen_outline`` in the
+flow settings, and ``scripts/check_floorplan.tcl`` fails a database with any other die
+or core. After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and its commit message cites it. The fixes of commit 9eab5cd (reset edge
+of the handshake outputs, the lookup assertion, the firmware entry of the map buffer)
+are such changes. Both banks keep their outlines with them, at a starting utilisation of
+47.8% (9,643 µm² of cells) and 48.2% (10,672 µm²).
 
 Four-lane bank
 --------------
