@@ -131,7 +131,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulation at both lane counts, the two-lane netlist against release 1.1's, bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
+| `make ci` | the test command: model tests, four-state simulation at both lane counts, bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
 | `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, a late and an early Liberty model for each of SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
 | `make compare-model` | the late and early Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group and port, failing beyond 5 ps of optimism (`eco-compare-model` for the ECO'd bank) |
@@ -140,7 +140,7 @@ signed off.
 | `make eco-views` | the same views of the ECO'd bank, in `build/lopburi_bank/eco/views/` |
 | `make eco-signoff` | the ECO, its views, its own checks and the whole `signoff run` of `signoff/lopburi_bank-eco.toml` |
 | `make signoff` | the flow to GDS and the views, the project's own checks and the whole `signoff run`, then `make eco-signoff` and `make lanes4-signoff` |
-| `make netlist-check` | synthesises the two-lane bank and fails unless the netlist's sha256 is release 1.1's (`flow/release_1_1_netlist.sha256`) |
+| `make netlist-check` | synthesises the two-lane bank and fails unless the netlist's sha256 is release 1.1's (`flow/release_1_1_netlist.sha256`). It holds for the RTL up to commit 31feebb and is not run in CI, since the RTL fixes of 9eab5cd change the netlist |
 | `make lanes4-<target>` | any target above for the four-lane bank (the same as `make BANK=lanes4 BUILD_DIR=build/lopburi_bank_lanes4 <target>`), for example `lanes4-kit-update`, `lanes4-place`, `lanes4-gds`, `lanes4-views` |
 | `make lanes4-checks` | the four-lane bank's own checks: the updated kit against the installed one, no banned cell in the final database, start utilisation and SLVT share |
 | `make lanes4-signoff` | the four-lane flow to GDS, the closing ECO on the routed database (`make lanes4-eco`), the supply entry points written from the run's grid against the committed file, then the ECO's views, the scan shift and the own checks beside the whole `signoff run` of `signoff/lopburi_bank_lanes4.toml` |
@@ -166,8 +166,8 @@ minutes), with the ECO'd bank's model comparison of run F3 running beside it for
 first nine minutes. Neither was timed alone. The CI run of the repository's host on
 b1c9398 (release 1.1 with this README's earlier text) passed in 1,211 s (20.2 minutes).
 Since the four-lane bank joined it, CI runs both banks' bench checks (`CI_JOBS`, 5 jobs
-each by default), the two-lane netlist check and the four-lane flow through global
-placement side by side. `.ci/run` in a fresh clone of 9158560 with an empty `HOME` and
+each by default) and the four-lane flow through global placement side by side (up to
+commit 31feebb also the two-lane netlist check). `.ci/run` in a fresh clone of 9158560 with an empty `HOME` and
 `CI_JOBS=3` passed in 1,134 s (18.9 minutes), with run L3's synthesis and placement (4
 threads) beside it; it was not timed alone or with the default. The four-state
 simulation at four lanes was added after that run (2 s).
