@@ -52,8 +52,15 @@ $(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
 	$(call stage,$(OPENROAD) -log $(B)/logs/eco_swap.log,flow/eco_swap.tcl)
 endif
 
+# A pin that the router finds without access point (DRT-1231) is listed for the next attempt, at most five.
 $(B)/eco/6_final.odb: $(B)/hash/eco_route.sha
-	$(call stage,$(OPENROAD_LATE) -log $(B)/logs/eco_route.log,flow/eco_route.tcl)
+	rm -f $(B)/eco/eco_route_victims.txt
+	for attempt in 1 2 3 4 5; do \
+	  $(call stage,$(OPENROAD_LATE) -log $(B)/logs/eco_route.log,flow/eco_route.tcl) && exit 0; \
+	  victims=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(B)/logs/eco_route.log) || exit 1; \
+	  echo "$$victims" | sed 's/^DRT-1231\] Pin //; s/ does not have access point$$//' >> $(B)/eco/eco_route_victims.txt; \
+	  cp $(B)/logs/eco_route.log $(B)/logs/eco_route_attempt_$$attempt.log; \
+	done; exit 1
 
 $(B)/eco/6_final.spef: $(B)/hash/eco_final.sha
 	$(call stage,$(OPENROAD) -log $(B)/logs/eco_final.log,flow/eco_final.tcl)

@@ -7,6 +7,29 @@ source flow/eco_settings.tcl
 read_db $eco_dir/eco_placed.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The router can stop with DRT-1231 on a pin that has lost its access point, on a net that the ECO did not touch
+# (run C2: the SE pin of a flop 11 um from the nearest new cell). The make rule then lists that pin in
+# eco_route_victims.txt and runs this stage again, and the pin's net loses its wires and keeps its guides.
+set victim_nets {}
+set victim_file $eco_dir/eco_route_victims.txt
+if {[file exists $victim_file]} {
+  set file [open $victim_file]
+  foreach pin_name [split [string trim [read $file]] \n] {
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 91 "router victim $pin_name names no instance"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend victim_nets [$net getName]
+  }
+  close $file
+  utl::info FLW 92 "[llength $victim_nets] nets routed again for pins without access points"
+}
+
 # Only the nets that flow/eco.tcl left without wires are routed. Every other net loses its guides, so that the
 # router takes its wires as they are. With all guides kept, the router took every net through track assignment
 # again and held 35 GB an hour into its first pass.
