@@ -45,16 +45,18 @@ $(B)/hash/eco.sha: $(B)/6_final.odb FORCE
 
 $(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
 	@mkdir -p $(B)/eco/reports
+	rm -f $(B)/eco/eco_route_victims.txt
 	$(call stage,$(OPENROAD) -log $(B)/logs/eco.log,flow/lanes4_closing.tcl)
 else
 $(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
+	rm -f $(B)/eco/eco_route_victims.txt
 	$(call stage,$(OPENROAD) -log $(B)/logs/eco.log,flow/eco.tcl)
 	$(call stage,$(OPENROAD) -log $(B)/logs/eco_swap.log,flow/eco_swap.tcl)
 endif
 
-# A pin that the router finds without access point (DRT-1231) is listed for the next attempt, at most five.
+# A pin that the router finds without access point (DRT-1231) is listed for the next attempt, at most five. The
+# list belongs to the placed ECO database and is kept when only the routing stage is run again.
 $(B)/eco/6_final.odb: $(B)/hash/eco_route.sha
-	rm -f $(B)/eco/eco_route_victims.txt
 	for attempt in 1 2 3 4 5; do \
 	  $(call stage,$(OPENROAD_LATE) -log $(B)/logs/eco_route.log,flow/eco_route.tcl) && exit 0; \
 	  victims=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(B)/logs/eco_route.log) || exit 1; \
