@@ -115,6 +115,16 @@ C1    2026-12-23  aedc04c          4      closing ECO,   +35.0     0        +3.0
                                           slew pass;
                                           coverage and
                                           mutants open)
+R8    2026-12-23  9eab5cd          2      GDS, sign-off  +33.6     0       -12.3   0         0        ..          ..        ..
+                  (RTL), 4d2eba2          slack only
+                  (flow)                  (156 hold
+                                          misses at FF)
+R9    2026-12-23  9eab5cd          2      GDS, views,    +35.2     0       -2.4    0         0        ..          77,657    51.9
+                  (RTL), 18bed14          own checks,
+                  (flow)                  sign-off run
+                                          stopped
+                                          (slack by the
+                                          final stage)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -168,6 +178,12 @@ Records:
 * ``c1_four_lane_closure.rst`` (C1): the causes of L3's hold and slew misses, the slack
   correlation of L3's routed view with sign-off, the closing ECO, and the four-lane bank
   rebuilt from synthesis with the fixes.
+* ``r8_two_lane_fixed_rtl.rst`` (R8): the two-lane bank on the fixed RTL of 9eab5cd, the
+  outline read from the settings, and 156 hold misses at the fill inputs from the
+  reference register picked before any parasitics.
+* ``r9_two_lane_reference_pick.rst`` (R9): R8 again from the clock tree with the
+  reference picked as sign-off picks it, five hold misses of up to 2.4 ps left for a
+  closing ECO, and the sign-off run that was stopped.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL
