@@ -397,9 +397,10 @@ ideal clocks, so findings 3 and 10 are checked again after the clock tree and ro
      - ``tb/lopburi_lanes4_review_tb.sv`` (review cases 1 to 6, ``buffer_entries``) and
        ``tb/lopburi_lanes4_cover_tb.sv`` (``map_contention``, ``map_contention_full``,
        ``tag_write_back``)
-     - open. 13 of 14 runs pass. ``map_contention_full`` fails on the frozen RTL: a
-       firmware clear of a row whose entry changes on every read never completes. It
-       stands in ``tb/pending`` until an RTL fix and a new freeze
+     - closed. ``map_contention_full`` failed on the RTL of aedc04c (a firmware clear of
+       a row whose entry changes on every read never completed). With the firmware entry
+       leaving at its write (commit 9eab5cd) all 14 runs pass, and sign-off's coverage and
+       mutant checks of the four-lane bank pass
    * - 29
      - Four-lane bank, run L3: the repair after routing saw +0.6 ps of hold at FF, and
        sign-off read -6.0 ps at four scan inputs. The port budgets' reference register

@@ -1333,15 +1333,14 @@ with two differences, and then through a closing ECO.
 
 Every port budget counts from the register that lies nearest the tree's mean arrival, and
 the constraints pick that register on the parasitics that the session holds when they are
-read. The flow's stages read them before any parasitics, and on the routed database of
-run L3 the pick fell on a register whose early arrival at FF was 11.5 ps later than that of
-the register sign-off picks on extracted wires. The repair then saw +5.5 ps of hold at
-``scan_in[8]`` where sign-off read -6.0 ps. In the four-lane flow the wires are estimated
-from placement, or extracted on a routed database, before the constraints are read. With
-that, the routed view of L3 read every port endpoint within 0.5 ps of sign-off (the rest
-comes from picking one register for SS and FF together) and every register endpoint within
-0.1 ps. The two-lane bank's +1.9 ps at one scan input at FF is the same effect, and the
-released bank is left as it is.
+read. Read before any parasitics, on the routed database of run L3 the pick fell on a
+register whose early arrival at FF was 11.5 ps later than that of the register sign-off
+picks on extracted wires. The repair then saw +5.5 ps of hold at ``scan_in[8]`` where
+sign-off read -6.0 ps. From the clock tree on, both banks' stages therefore estimate the
+wires from placement, or extract them on a routed database, before the constraints are
+read. With that, the routed view of L3 read every port endpoint within 0.5 ps of sign-off
+(the rest comes from picking one register for SS and FF together) and every register
+endpoint within 0.1 ps. Release 1.1's +1.9 ps at one scan input at FF is the same effect.
 
 The repair after routing also swaps to SLVT the driver of every pin whose slew at SS lies
 within 10% of the 0.32 ns limit. On L3 the worst pins hung on one inverter driving 16

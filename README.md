@@ -7,8 +7,9 @@ failed macro costs one symbol of each codeword. Every read goes through the same
 correction path at a fixed latency. An erasure map remembers a failed macro per row, so
 the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED protected,
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
-The released design has two decode lanes (LANES = 2). A four-lane bank, one sector a
-cycle, is being closed and is not signed off (section Four-lane bank below).
+Release 1.1 has two decode lanes (LANES = 2). Since then the RTL of both banks has three
+fixes, and neither bank is signed off on it yet (section After release 1.1). A four-lane
+bank, one sector a cycle, is being closed (section Four-lane bank below).
 
 ![Floorplan of the ECO'd bank, cells and macros coloured by unit (run F1)](runs/f1_floorplan.png)
 
@@ -52,12 +53,42 @@ at commit 3e080be (runs/r7_update_margin.rst and runs/e1_late_update_eco.rst). R
 rebuilt it from a fresh clone of 8a8c52d with the same figures
 (runs/f1_fresh_clone_rebuild.rst).
 
-The RTL is frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
+The RTL was frozen at commit 1ee0bed. The outline fixed with it is a die of 523.80 x
 104.76 µm and a core of 521.64 x 102.60 µm (derivation in `doc/spec.rst`, section
-Floorplan). After the freeze an RTL change needs a reason from a report, a review or a
-failing test, cited in its commit message.
+Floorplan), and the floorplan stage reads it from the settings. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, cited in its commit
+message.
 
-## Targets and results
+## After release 1.1
+
+Commit 9eab5cd fixes three RTL faults, each shown by a bench run that fails on the RTL
+before it and passes after it:
+
+| fault | banks | bench run |
+|---|---|---|
+| `cmd_ready`, `rsp_valid` and `apb_pready` could still be sampled high at the first edge at which the synchronised reset acts, so a command or APB transfer was taken into logic being reset. Each output is now its flop ANDed with the inverted synchronised reset (`doc/spec.rst`, section Handshake) | both | `core_reset_edge` and `apb_reset_edge` of `tb/lopburi_corner_tb.sv` |
+| an assertion in LKP stopped simulation when a tag entry miscorrected into a copy of another gave two matching ways, a case the interface allows (the lower way is used). The assertion is removed | both | `tag_copy_hit` of `tb/lopburi_corner_tb.sv` |
+| under READ hits at every edge that change one row's map entry on every read, the firmware entry of the update buffer never left, and a `MAP_CMD` never completed. The firmware entry now always leaves at its write (`doc/spec.rst`, section Writes and drops; Murphi rule `RULE_FIRMWARE_LEAVES`) | four lanes (the rule holds for both) | `map_contention_full` of `tb/lopburi_lanes4_cover_tb.sv` |
+
+The corner bench runs in all three sign-off configurations. Sign-off's bench, coverage
+and mutant checks pass for both banks (two lanes:
+mutants 30 of 30; four lanes: lines 99.3%, branches 99.1%, mutants 28 of 30). The
+netlists change, so both banks were laid out again with the outlines kept:
+
+- Two lanes, runs R8 and R9 (runs/r8_two_lane_fixed_rtl.rst, runs/r9_two_lane_reference_pick.rst).
+  R8 missed hold at FF by 12.3 ps at 156 endpoints because the port budgets' reference
+  register was picked before any parasitics. With it picked as sign-off picks it
+  (`read_flow_constraints` in `flow/late_settings.tcl`, now for both banks), R9's final
+  stage reads setup +35.2 ps at SS and hold -2.4 ps at FF at five endpoints. These need
+  the delay buffers of a closing ECO, which the two-lane stages do not run yet, so the
+  two-lane bank on the fixed RTL is not signed off and the ECO'd bank was not built on it.
+  R9's views, own checks and nine of sign-off's checks passed before its run was stopped.
+- Four lanes, run C2 (section Four-lane bank).
+
+Release 1.1's databases are built from the tag `v1.1`, and `make netlist-check` (release
+1.1's two-lane netlist, byte for byte) holds for the RTL up to commit 31feebb.
+
+## Targets and results of release 1.1
 
 Slack and electrical figures are sign-off's. The ECO'd bank is timed with the late
 update's extraction rules (M1 to M7 capacitance x1.1). Every figure is from run F3 (commit
@@ -232,13 +263,22 @@ on a bad input:
 
 The open items are listed in `tb/pending`, the one list the locked testbench allows. Nothing in it concerns the
 two-lane bank. For the four-lane bank it holds the two-lane review and cover benches, which fail at LANES = 4
-(`make lanes4-locked-benches`) because they state the two-lane buffer and accept timing, the four-lane cover run
-`map_contention_full`, which fails on the frozen RTL and so stops the coverage and mutant checks, and the rows that
-run C1's sign-off leaves. These are open or are weaknesses that the sign-off runs do not show:
+(`make lanes4-locked-benches`) because they state the two-lane buffer and accept timing. These are open or are
+weaknesses that the sign-off runs do not show:
 
+- The two-lane bank on the fixed RTL is not signed off: R9 misses hold at FF by up to 2.4 ps at five endpoints
+  (section After release 1.1), and the two-lane stages have no closing ECO to add delay buffers. The ECO'd bank has
+  not been built on the fixed RTL. Release 1.1 remains the signed two-lane bank.
+- The interface says the chip needs no relation between `clk` and `pclk`. A probe with `pclk` at 300 ns found a
+  core-bound read in flight at a core reset completing without `apb_pslverr`, because the core's reset and sweep
+  passed within the APB access, so that sentence is too strong for a much slower `pclk`; a bound has not been
+  worked out (it passed at 50 to 200 ns).
+- Two claims of the interface were checked by reading the RTL but not simulated: a queued bubble that meets a slot
+  blocked by a tag write (whether the room check can then hold `cmd_ready` low when the issue rule allows it), and
+  the core-down delay on the `pclk` side with metastability.
 - The clock tree's latency is 492 ps at SS against the plan's aim of about 400 ps, and
   registers within a region spread over 25 to 49 ps (R6's tree, unchanged in R7 and E1).
-- Hold at FF keeps only +1.9 ps at one scan input (`dq_symbol[23]` to `dq_symbol[31]` of
+- In release 1.1, hold at FF keeps only +1.9 ps at one scan input (`dq_symbol[23]` to `dq_symbol[31]` of
   column 15), fed straight by the previous flop of its chain. Flat timing at the chip
   level can read hold inside a block a few picoseconds worse than the block alone, and
   this margin does not cover that.
@@ -254,19 +294,16 @@ run C1's sign-off leaves. These are open or are weaknesses that the sign-off run
 - At LANES = 2 the update buffer never holds more than two entries (a
   search in `model/buffer_bound.py` and a watch in the review bench); no formal proof of
   that bound converged.
-- The four-lane bank is not signed off (section Four-lane bank). A firmware map command on a row whose entry changes
-  on every read at full rate never completes (`map_contention_full`); the fix needs a new RTL freeze and layout.
-  Coverage and mutants were last seen passing on a configuration without that run.
 - The two-lane ECO's sizing and buffering branch fails on a routed database: tried on L3's final database it stopped
   in `repair_design` with EST-0104 (inconsistent parasitics state), and without the placement estimate with RSZ-0074.
   The released ECO never took that branch (E1 and F4 needed only flavour swaps). The four-lane closing ECO
   (`flow/lanes4_closing.tcl`) inserts its hold buffers with `insert_buffer` instead.
-- The port budgets' reference register is picked before any parasitics in the two-lane flow (the cause of L3's hold
-  miss, `doc/spec.rst`, section Closing the four-lane bank), which the released bank's +1.9 ps of hold at one scan
-  input reflects. The two-lane flow is left as released.
-- The closing ECO's routing stage (`flow/eco_route.tcl`, shared with the two-lane ECO) runs two router passes and
-  does not fail on a violation left. In C1 it left one M2 spacing violation between VDD and the APB clock root,
-  which the ECO did not touch (runs/c1_four_lane_closure.rst).
+- Release 1.1's flow picked the port budgets' reference register before any parasitics, which its +1.9 ps of hold
+  at one scan input reflects. Both banks now pick it as sign-off does (`flow/late_settings.tcl`).
+- The ECO's routing stage (`flow/eco_route.tcl`) walks the whole die in every pass, about 13 minutes a pass at four
+  lanes and 35 GB, so it cannot run beside a detailed route or a whole sign-off run. Its failure on a violation left
+  (FLW-0093) is new and has not yet been seen to fail on a bad input; C1's and C2's first routing left 1 and 14
+  violations before it existed.
 - The four-lane repair after routing leaves slew within 10% of the limit where the driver is already SLVT; a larger
   driver would need new wires.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
