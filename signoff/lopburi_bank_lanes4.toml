@@ -32,7 +32,8 @@ sdc = ["constraints/lopburi_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/lopburi_bank.shift.sdc"]
 
-# Our own simulation models: the kit's data-macro model ORs writes, and the tag and map macros ship only a stub.
+# Our own simulation models: the kit's data-macro model ORs writes, the tag macro ships only a stub, and all three
+# apply the fault package's read masks and upsets.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/lopburi_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
