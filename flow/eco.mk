@@ -54,14 +54,21 @@ $(B)/eco/eco_placed.odb: $(B)/hash/eco.sha
 	$(call stage,$(OPENROAD) -log $(B)/logs/eco_swap.log,flow/eco_swap.tcl)
 endif
 
-# A pin that the router finds without access point (DRT-1231) is listed for the next attempt, at most five. The
-# list belongs to the placed ECO database and is kept when only the routing stage is run again.
+# A pin that the router finds without access point (DRT-1231), or a signal net with a violation left (FLW-0093), is
+# listed for the next attempt, at most five. The list belongs to the placed ECO database and is kept when only the
+# routing stage is run again. An attempt that finds nothing new to list fails the stage.
 $(B)/eco/6_final.odb: $(B)/hash/eco_route.sha
 	for attempt in 1 2 3 4 5; do \
 	  $(call stage,$(OPENROAD_LATE) -log $(B)/logs/eco_route.log,flow/eco_route.tcl) && exit 0; \
-	  victims=$$(grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(B)/logs/eco_route.log) || exit 1; \
-	  echo "$$victims" | sed 's/^DRT-1231\] Pin //; s/ does not have access point$$//' >> $(B)/eco/eco_route_victims.txt; \
 	  cp $(B)/logs/eco_route.log $(B)/logs/eco_route_attempt_$$attempt.log; \
+	  touch $(B)/eco/eco_route_victims.txt; \
+	  { grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(B)/logs/eco_route.log \
+	      | sed 's/^DRT-1231\] Pin //; s/ does not have access point$$//'; \
+	    if grep -q 'FLW-0093' $(B)/logs/eco_route.log; then \
+	      grep -o 'net:[^ ]*' $(B)/eco/reports/eco_route_drc.rpt | grep -v -x -e 'net:VDD' -e 'net:VSS'; fi; } \
+	    | sort -u | grep -v -x -F -f $(B)/eco/eco_route_victims.txt > $(B)/eco/eco_route_new_victims.txt; \
+	  test -s $(B)/eco/eco_route_new_victims.txt || exit 1; \
+	  cat $(B)/eco/eco_route_new_victims.txt >> $(B)/eco/eco_route_victims.txt; \
 	done; exit 1
 
 $(B)/eco/6_final.spef: $(B)/hash/eco_final.sha

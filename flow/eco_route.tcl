@@ -8,26 +8,34 @@ read_db $eco_dir/eco_placed.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that the ECO did not touch
-# (run C2: the SE pin of a flop 11 um from the nearest new cell). The make rule then lists that pin in
-# eco_route_victims.txt and runs this stage again, and the pin's net loses its wires and keeps its guides.
+# (run C2: the SE pin of a flop 11 um from the nearest new cell), or leave a violation on a net that it kept as it
+# was (C2: clknet_0_pclk against VDD). The make rule then lists that pin, or that net as net:NAME, in
+# eco_route_victims.txt and runs this stage again, and the net loses its wires and keeps its guides.
 set victim_nets {}
 set victim_file $eco_dir/eco_route_victims.txt
 if {[file exists $victim_file]} {
   set file [open $victim_file]
-  foreach pin_name [split [string trim [read $file]] \n] {
-    set slash [string last / $pin_name]
-    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 91 "router victim $pin_name names no instance"
+  foreach victim [split [string trim [read $file]] \n] {
+    if {[string match net:* $victim]} {
+      set net [[ord::get_db_block] findNet [string range $victim 4 end]]
+      if {$net eq "NULL"} {
+        utl::error FLW 94 "router victim $victim names no net"
+      }
+    } else {
+      set slash [string last / $victim]
+      set inst [[ord::get_db_block] findInst [string range $victim 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 91 "router victim $victim names no instance"
+      }
+      set net [[$inst findITerm [string range $victim [expr {$slash + 1}] end]] getNet]
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     lappend victim_nets [$net getName]
   }
   close $file
-  utl::info FLW 92 "[llength $victim_nets] nets routed again for pins without access points"
+  utl::info FLW 92 "[llength [lsort -unique $victim_nets]] nets routed again: [join [lsort -unique $victim_nets]]"
 }
 
 # Only the nets that flow/eco.tcl left without wires are routed. Every other net loses its guides, so that the
