@@ -39,41 +39,6 @@ proc set_wire_parasitics {} {
 }
 set rcx_rules $kit_update_dir/rcx_patterns.rules
 
-# Port budgets
-# The SDC takes as the reference of every port budget the register nearest the tree's mean arrival, picked on the
-# parasitics the session holds when it is read. The stage scripts read it before any, so on the routed database of
-# run L3 the pick fell on a register 11.5 ps later at FF than sign-off's pick on extracted wires, and the routed
-# repair saw +5.5 ps of hold at scan_in[8] where sign-off read -6.0. Here the wires are estimated, or extracted on a
-# routed database, before the constraints are read, as sign-off does.
-proc read_flow_constraints {} {
-  global design rcx_rules build_dir
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    if {[routed_database]} {
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $rcx_rules
-      write_spef $build_dir/reference_pick.spef
-      foreach corner [sta::scenes] {
-        read_spef -corner $corner $build_dir/reference_pick.spef
-      }
-    } else {
-      estimate_parasitics -placement
-    }
-  }
-  read_sdc constraints/$design.func.sdc
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
-  set_input_delay 0 {*}[at_mean_arrival pclk] -add_delay [get_ports scan_en]
-}
-
-proc routed_database {} {
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
-      return [expr {[$net getWire] ne "NULL"}]
-    }
-  }
-  return 0
-}
-
 # Decode block
 # The block holds the update buffer beside the lanes. The buffer has no module of its own, so the whole erasure map
 # unit is counted with the four lanes, which sizes the block for its map control as well.

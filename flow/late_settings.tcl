@@ -38,3 +38,38 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 set rcx_rules $platform_dir/rcx_patterns.rules
 set routing_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Port budgets
+# The SDC takes as the reference of every port budget the register nearest the tree's mean arrival, picked on the
+# parasitics that the session holds when it is read. Read before any, the pick differs from sign-off's, which is
+# made on extracted wires: on run L3's routed database by 11.5 ps at FF (+5.5 ps of hold at scan_in[8] in the flow,
+# -6.0 ps at sign-off), and on run R8's two-lane database by 19 ps at cmd_fill (+6.5 ps at global route, -12.3 ps at
+# sign-off). Once the tree is built the wires are therefore estimated, or extracted on a routed database, first.
+proc read_flow_constraints {} {
+  global design rcx_rules build_dir
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    if {[routed_database]} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $rcx_rules
+      write_spef $build_dir/reference_pick.spef
+      foreach corner [sta::scenes] {
+        read_spef -corner $corner $build_dir/reference_pick.spef
+      }
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  read_sdc constraints/$design.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival clk] [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival pclk] -add_delay [get_ports scan_en]
+}
+
+proc routed_database {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
+      return [expr {[$net getWire] ne "NULL"}]
+    }
+  }
+  return 0
+}
