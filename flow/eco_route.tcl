@@ -50,6 +50,12 @@ utl::info FLW 90 "$held routed nets kept as they are, $unrouted nets to route"
 # An ECO of flavour swaps alone leaves no net to route, and the router is then not started.
 if {$unrouted > 0} {
   detailed_route -output_drc $eco_report_dir/eco_route_drc.rpt -droute_end_iter $eco_route_passes -verbose 1
+  set file [open $eco_report_dir/eco_route_drc.rpt]
+  set violations [regexp -all {violation type:} [read $file]]
+  close $file
+  if {$violations > 0} {
+    utl::error FLW 93 "$violations routing violations left after the ECO's routing, see $eco_report_dir/eco_route_drc.rpt"
+  }
 }
 
 # Fill by flavour, as in the final stage

@@ -31,9 +31,9 @@ set eco_setup_margin $setup_margin
 set eco_hold_margin $hold_margin
 
 # Routing
-# Two passes, as in the routing stage (the router numbers its last pass from 0). The router also works on the
-# frozen database's own violations, so the stage is judged by the change in their number.
-set eco_route_passes 1
+# Up to five passes (the router numbers its last pass from 0), and it stops early once clean. Two left 14
+# violations in run C2, where a net of the scan enable tree was routed again for a pin without access point.
+set eco_route_passes 4
 
 # Timing by corner: setup, hold and electrical misses, and the two loops that the update squeezes most (the mark
 # loop from DEC to the next read's DEC, and the tag compare into LKP)
