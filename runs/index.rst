@@ -125,6 +125,11 @@ R9    2026-12-23  9eab5cd          2      GDS, views,    +35.2     0       -2.4 
                                           stopped
                                           (slack by the
                                           final stage)
+C2    2026-12-23  9eab5cd          4      closing ECO,   +35.2     0        +1.9    0         0        12,914      85,684    52.3
+                  (RTL), f648ca9          whole
+                  (flow)                  sign-off run
+                                          (SIGNOFF
+                                          PASS)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -181,6 +186,9 @@ Records:
 * ``r8_two_lane_fixed_rtl.rst`` (R8): the two-lane bank on the fixed RTL of 9eab5cd, the
   outline read from the settings, and 156 hold misses at the fill inputs from the
   reference register picked before any parasitics.
+* ``c2_four_lane_fixed_rtl.rst`` (C2): the four-lane bank on the fixed RTL from synthesis,
+  its closing ECO, the four changes to the ECO's routing stage that the run needed, and
+  the whole sign-off run (SIGNOFF PASS).
 * ``r9_two_lane_reference_pick.rst`` (R9): R8 again from the clock tree with the
   reference picked as sign-off picks it, five hold misses of up to 2.4 ps left for a
   closing ECO, and the sign-off run that was stopped.

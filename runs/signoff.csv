@@ -35,3 +35,21 @@ lopburi_bank-eco,setup_slack_ns,0.017338
 lopburi_bank-eco,synth_cells,67783
 lopburi_bank-eco,timed_endpoints,62152
 lopburi_bank-eco,wire_length_um,691650
+lopburi_bank_lanes4,bench_cycles,7786
+lopburi_bank_lanes4,bench_decode_lanes,4
+lopburi_bank_lanes4,bench_hit_latency_cycles,12
+lopburi_bank_lanes4,bench_read_gbps,70.407
+lopburi_bank_lanes4,cell_area_um2,12913.5
+lopburi_bank_lanes4,core_area_um2,55209.5
+lopburi_bank_lanes4,die_area_um2,56583.5
+lopburi_bank_lanes4,excepted_endpoints,268
+lopburi_bank_lanes4,exceptions,14
+lopburi_bank_lanes4,hold_slack_ns,0.001923
+lopburi_bank_lanes4,max_delays_ns,0.909
+lopburi_bank_lanes4,period_ns,0.909
+lopburi_bank_lanes4,power_mw,164.212
+lopburi_bank_lanes4,read_gbps_per_lane,17.6017
+lopburi_bank_lanes4,setup_slack_ns,0.03516
+lopburi_bank_lanes4,synth_cells,75212
+lopburi_bank_lanes4,timed_endpoints,62112
+lopburi_bank_lanes4,wire_length_um,737917

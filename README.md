@@ -8,8 +8,9 @@ correction path at a fixed latency. An erasure map remembers a failed macro per 
 the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED protected,
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 Release 1.1 has two decode lanes (LANES = 2). Since then the RTL of both banks has three
-fixes, and neither bank is signed off on it yet (section After release 1.1). A four-lane
-bank, one sector a cycle, is being closed (section Four-lane bank below).
+fixes (section After release 1.1). The four-lane bank, one sector a cycle, is signed off
+on the fixed RTL (run C2, section Four-lane bank below). The two-lane bank is not yet signed
+off on it.
 
 ![Floorplan of the ECO'd bank, cells and macros coloured by unit (run F1)](runs/f1_floorplan.png)
 
@@ -83,7 +84,8 @@ netlists change, so both banks were laid out again with the outlines kept:
   the delay buffers of a closing ECO, which the two-lane stages do not run yet, so the
   two-lane bank on the fixed RTL is not signed off and the ECO'd bank was not built on it.
   R9's views, own checks and nine of sign-off's checks passed before its run was stopped.
-- Four lanes, run C2 (section Four-lane bank).
+- Four lanes, run C2: SIGNOFF PASS after a closing ECO of six hold buffers (section
+  Four-lane bank).
 
 Release 1.1's databases are built from the tag `v1.1`, and `make netlist-check` (release
 1.1's two-lane netlist, byte for byte) holds for the RTL up to commit 31feebb.
@@ -120,43 +122,46 @@ The late update's full cost is tabled in `doc/integration.rst`, section What the
 update costs. The ECO found nothing to change: R7 kept 35 ps of setup for the update,
 which took 17.8 ps of it, and no banned cell was in use.
 
-## Four-lane bank (closing, not signed off)
+## Four-lane bank (signed off on the fixed RTL, run C2)
 
 The four-lane bank `lopburi_bank_lanes4` is the same top with LANES = 4, chosen by the define `LOPBURI_LANES=4` in
 `designs/lopburi_bank_lanes4.json`. It reads one sector a cycle (70.4 GB/s) and is built on the late kit update from
-synthesis on, in `build/lopburi_bank_lanes4/` (`make lanes4-<target>`). Every RTL change for it sits behind
-`LANES == 4`, and the two-lane bank's netlist is still release 1.1's, byte for byte (run U1, `make netlist-check`
-in CI). At four lanes the erasure map's update buffer has eleven general entries and the accept stage reserves one
+synthesis on, in `build/lopburi_bank_lanes4/` (`make lanes4-<target>`). The RTL changes for it up to commit
+31feebb sit behind `LANES == 4` and left the two-lane netlist release 1.1's, byte for byte (run U1). At four lanes the erasure map's update buffer has eleven general entries and the accept stage reserves one
 for every command in flight, so no count update or mark change is lost (`doc/spec.rst`, section Writes and drops).
-The four-lane RTL is frozen at aedc04c with a die of 531.90 x 106.38 µm and a core of 529.74 x 104.22 µm
-(`doc/spec.rst`, section Floorplan), and it keeps the two-lane bank's grid (runs L1 and L2).
+The four-lane RTL was frozen at aedc04c with a die of 531.90 x 106.38 µm and a core of 529.74 x 104.22 µm
+(`doc/spec.rst`, section Floorplan), and it keeps the two-lane bank's grid (runs L1 and L2). The fixes of 9eab5cd
+keep that outline.
 
 Run L3 (runs/l3_four_lane_first_pass.rst) built the frozen RTL to GDS and missed hold at FF at four scan inputs and
 slew at SS at seven pins. Run C1 (runs/c1_four_lane_closure.rst) is the same RTL built again from synthesis with the
 fixes found on L3's databases (`doc/spec.rst`, section Closing the four-lane bank): the port budgets' reference
 register picked on estimated or extracted wires, SLVT drivers for slew after routing, and a closing ECO on the
-routed database. The four-lane forms of the review and cover benches found one RTL fault, so the bank is not signed
-off: under READ hits in every slot that change one row's map entry on every read, a firmware clear of that row
-never completes (`map_contention_full`, listed in `tb/pending`). Its fix needs a new RTL freeze and layout.
+routed database. The four-lane forms of the review and cover benches then found one RTL fault, a firmware clear
+that never completes under READ hits at every edge (`map_contention_full`), fixed in 9eab5cd (section After
+release 1.1). Run C2 (runs/c2_four_lane_fixed_rtl.rst) built the fixed RTL from synthesis with C1's flow and
+the frozen outline, added six hold buffers in its closing ECO, and ended `make lanes4-signoff
+SIGNOFF_FLAGS=--record` in SIGNOFF PASS (28 checks passed; its figures are rows of `runs/signoff.csv`). The ECO's
+routing stage needed four changes on the way: a retry for a pin without access point, up to five passes, a failure
+on any violation left, and a retry for a net with a violation left.
 
-| item | limit | four-lane bank (C1, aedc04c RTL, a2fa358 flow) |
+![The four-lane bank after its closing ECO, cells and macros coloured by unit (run C2)](runs/c2_final.png)
+
+| item | limit | four-lane bank (C2, 9eab5cd RTL, f648ca9 flow) |
 |---|---|---|
-| read rate | 70.4 GB/s, 17.6 GB/s a lane | 70.407 GB/s on the workload run, four lanes (L3's bench, same RTL) |
+| read rate | 70.4 GB/s, 17.6 GB/s a lane | 70.407 GB/s on the workload run, four lanes |
 | hit latency | at most 12 cycles | 12 at most, 11 with no wait, on every run |
-| map updates lost | none (`CNT_DROPPED` 0) | 0 on every four-lane bench run; 60.2 GB/s with a failed macro at threshold 2, 36.2 GB/s at threshold 0 |
-| bench, coverage, mutants | pass | main bench and four-lane bench pass; 13 of the 14 runs of the four-lane review and cover benches pass, `map_contention_full` fails (open) |
-| setup at SS | slack >= 0 | -28.2 ps placed (ideal clocks), +2.0 ps at global route, +35.0 ps by sign-off |
-| hold at FF, TT, SS | slack >= 0 | +3.0, +12.3, +23.2 ps by sign-off (the flow's routed view within 0.2 ps of it) |
-| slew | 0.32 ns | 0 pins over at every corner by sign-off; worst 0.2924 ns at SS, 0.3099 ns at FF |
-| routing | clean | 0 violations after eight router passes |
-| static IR drop | 3% per rail | VDD 2.02% (14.2 mV), VSS 1.52% (10.6 mV) by sign-off at 163.8 mW |
-| cells, SLVT | 150,000 at most; SLVT at most 32% | 74,687 synthesised, 84,573 after routing (sign-off's count); SLVT 0.44%, own check |
+| map updates lost | none (`CNT_DROPPED` 0) | 0 on every four-lane bench run; 60.2 GB/s with a failed macro at threshold 2, 36.2 GB/s at threshold 0 (run order in `doc/spec.rst`, section Writes and drops) |
+| bench, coverage, mutants | pass | every run of the four benches passes; lines 99.3%, branches 99.1%, mutants 28 of 30 and 20 of 20 in control logic |
+| setup at SS | slack >= 0 | +5.2 ps at global route, +35.2 ps by sign-off |
+| hold at FF, TT, SS | slack >= 0 | +1.9, +8.6, +15.3 ps by sign-off, after six hold buffers of the closing ECO (-9.9 ps at FF before them) |
+| slew | 0.32 ns | 0 pins over at every corner by sign-off; worst 0.2948 ns at SS, 0.3039 ns at FF |
+| routing | clean | 0 violations after five router passes, and after the closing ECO's routing; sign-off's routing, DRC (119 of 594 windows) and LVS pass |
+| static IR drop | 3% per rail | VDD 2.03% (14.2 mV), VSS 1.52% (10.7 mV) by sign-off at 164.2 mW |
+| cells, SLVT | 150,000 at most; SLVT at most 32% | 75,212 synthesised, 85,684 after routing; SLVT 0.37%, own check |
 
-C1's whole sign-off run (`make lanes4-signoff`, 57 minutes) passed every check but coverage and mutants, which are
-open on `map_contention_full`, with DRC, LVS, routing, equivalence, gate-level simulation, crossings and IR among
-the passes. It ended in SIGNOFF FAIL only because the `tb/pending` rows for L3's hold and slew misses found nothing
-left to fail, and they are removed. Its figures are not recorded in `runs/signoff.csv`, since the bank is not
-signed off.
+C1 (runs/c1_four_lane_closure.rst) built the RTL of aedc04c the same way and passed every check but coverage and
+mutants, which were open on `map_contention_full`.
 
 ## Using it
 
