@@ -245,6 +245,7 @@ on a bad input:
 | `scripts/rc_correlation.tcl` (estimate against extraction) | an empty build folder: `[ERROR FLW-0092] estimate current failed` |
 | `scripts/power_groups.py` (power by group from a power report) | a power figure `abc`: `unreadable line`, exit 1 |
 | `scripts/slack_correlation.tcl` (the flow's slack of sign-off's 20 worst setup and hold endpoints beside sign-off's) | an empty sign-off timing folder: `no sign-off timing facts at .../SS/sta.tsv`, exit 1 |
+| `flow/eco_route.tcl` (no routing violation left after the ECO's routing, FLW-0093) | C2's fourth start, with three spacings between VDD and `clknet_0_pclk` left: `[ERROR FLW-0093] 3 routing violations left after the ECO's routing`, stage stopped |
 | `make power-sources-check` (the supply entry points written from the run's grid equal the committed file) | one committed entry point moved by 0.4 µm: `FAIL the supply entry points of this run's grid differ from the committed signoff/lopburi_bank_lanes4.power.toml: copy build/lopburi_bank_lanes4/power.toml to signoff/lopburi_bank_lanes4.power.toml, commit it and run again`, exit 1 |
 
 ## Contents
@@ -305,10 +306,10 @@ weaknesses that the sign-off runs do not show:
   (`flow/lanes4_closing.tcl`) inserts its hold buffers with `insert_buffer` instead.
 - Release 1.1's flow picked the port budgets' reference register before any parasitics, which its +1.9 ps of hold
   at one scan input reflects. Both banks now pick it as sign-off does (`flow/late_settings.tcl`).
-- The ECO's routing stage (`flow/eco_route.tcl`) walks the whole die in every pass, about 13 minutes a pass at four
-  lanes and 35 GB, so it cannot run beside a detailed route or a whole sign-off run. Its failure on a violation left
-  (FLW-0093) is new and has not yet been seen to fail on a bad input; C1's and C2's first routing left 1 and 14
-  violations before it existed.
+- The ECO's routing stage (`flow/eco_route.tcl`) walks the whole die in its first pass (about 13 minutes at four
+  lanes, 36 GB), so it cannot run beside a detailed route or a whole sign-off run. Its retry rule in `flow/eco.mk`
+  was changed during run C2, and the lists of its last two attempts there were written by hand as the rule writes
+  them; the changed rule has not yet run an attempt end to end.
 - The four-lane repair after routing leaves slew within 10% of the limit where the driver is already SLVT; a larger
   driver would need new wires.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
