@@ -206,7 +206,9 @@ each by default) and the four-lane flow through global placement side by side (u
 commit 31feebb also the two-lane netlist check). `.ci/run` in a fresh clone of 9158560 with an empty `HOME` and
 `CI_JOBS=3` passed in 1,134 s (18.9 minutes), with run L3's synthesis and placement (4
 threads) beside it; it was not timed alone or with the default. The four-state
-simulation at four lanes was added after that run (2 s).
+simulation at four lanes was added after that run (2 s). `.ci/run` in a fresh clone of b21ea64 (the
+fixed RTL, the corner bench in both banks' bench checks) with an empty `HOME` passed in
+804 s (13.4 minutes), with no other run on the machine.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 is signed off), Yosys with read_slang, OpenROAD, OpenROAD-flow-scripts' ASAP7 platform
