@@ -263,14 +263,16 @@ signoff: $(B)/eco/6_final.gds $(B)/eco/6_final.spef
 	echo "signoff run exit $$signed, views exit $$viewed, scan shift and own checks exit $$checked"; \
 	test $$signed -eq 0 && test $$viewed -eq 0 && test $$checked -eq 0
 else
-# Sign-off from a clean checkout: the flow to GDS, the views, the project's own checks and the whole sign-off run,
-# then the same for the late update's ECO on the frozen database, and last the four-lane bank's sign-off
-signoff: $(B)/6_final.gds views
+# Sign-off from a clean checkout: the flow to GDS and its closing ECO, the views, the project's own checks and the
+# whole sign-off run, then the same for the late update's ECO on the signed-off database, and last the four-lane
+# bank's sign-off
+# The signed-off two-lane database is the closing ECO's ($(B)/closing, flow/eco.mk).
+signoff: $(B)/closing/6_final.gds $(B)/closing/6_final.spef closing-views
 	$(MAKE) power-sources-check
-	$(MAKE) scan-shift
+	$(MAKE) scan-shift NETLIST=$(B)/closing/6_final.v
 	bash scripts/four_state_sim.sh
 	STAGE=start ODB=$(B)/2_floorplan.odb $(OPENROAD) -log $(B)/logs/check_start.log scripts/check_targets.tcl
-	STAGE=final ODB=$(B)/6_final.odb $(OPENROAD) -log $(B)/logs/check_final.log scripts/check_targets.tcl
+	STAGE=final ODB=$(B)/closing/6_final.odb $(OPENROAD) -log $(B)/logs/check_final.log scripts/check_targets.tcl
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-signoff
 	$(MAKE) lanes4-signoff

@@ -1347,13 +1347,19 @@ within 10% of the 0.32 ns limit. On L3 the worst pins hung on one inverter drivi
 loads over 130 µm, whose slew the global route estimated at 0.317 ns and routing took to
 0.3293 ns. Its SLVT twin gives 0.297 ns on the same wires.
 
-The closing ECO (``flow/lanes4_closing.tcl``) reads the final stage's extraction at SS, TT
-and FF before the functional constraints, which is how sign-off reads them. It swaps the
+The closing ECO (``flow/closing.tcl``), run on each bank's routed final database, the
+two-lane bank's with the kit as installed and the four-lane bank's with the updated kit,
+reads the final stage's extraction at SS, TT and FF before the functional constraints,
+which is how sign-off reads them. It swaps the
 driver of any pin still over the slew limit to SLVT, and puts an RVT BUFx2 in front of
 every endpoint under 2 ps of hold at any corner, if that endpoint keeps 60 ps of setup
 slack. The buffers are legalised with every other cell locked, the nets they split are
 routed again by the ECO's routing stage, and the ECO's final stage extracts the result.
 With nothing to mend, the database passes through unchanged but for the fill.
+
+The two-lane bank's final database goes through the same closing ECO with the kit as
+installed (``make closing``). Its result is the two-lane bank's signed-off database, and
+the late update's ECO starts from it as the frozen database.
 
 Estimates
 =========

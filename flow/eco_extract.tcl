@@ -20,8 +20,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 
-# The frozen flow's SPEF, extracted with the kit's rules, then the updated one
-foreach {name spef} [list frozen_kit_rules $build_dir/6_final.spef frozen_updated_rules $eco_dir/frozen.spef] {
+# The frozen database's SPEF, extracted with the kit's rules, then the updated one
+foreach {name spef} [list frozen_kit_rules $frozen_spef frozen_updated_rules $eco_dir/frozen.spef] {
   foreach corner {SS TT FF} {
     read_spef -corner $corner $spef
   }

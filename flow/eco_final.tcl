@@ -1,4 +1,5 @@
-# Parasitics and timing of the ECO'd database, extracted with the updated rules
+# Parasitics and timing of the ECO'd database, extracted with the rules of its kit (flow/eco_settings.tcl): the
+# kit's own for the two-lane closing ECO, the updated ones otherwise
 source flow/settings.tcl
 source flow/late_settings.tcl
 source flow/route_settings.tcl
@@ -6,7 +7,7 @@ source flow/eco_settings.tcl
 
 read_db $eco_dir/6_final.odb
 
-# The updated rules hold one process corner, as the kit's do, so the three timing corners share one SPEF.
+# The rules hold one process corner, so the three timing corners share one SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $eco_dir/6_final.spef

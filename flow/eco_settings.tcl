@@ -1,30 +1,27 @@
-# Settings of the ECO stage for the late kit update, read after flow/settings.tcl and flow/late_settings.tcl
-
-set frozen_db $build_dir/6_final.odb
-set eco_dir $build_dir/eco
+# Settings of the ECO stages, read after flow/settings.tcl and flow/late_settings.tcl
+#
+# The stages serve two ECOs on a routed database. With ECO=closing they run the two-lane bank's closing ECO
+# (flow/closing.tcl): on the kit as installed, it mends what the flow left on its final database and writes the
+# closing folder, which holds the two-lane bank's signed-off database. Otherwise they run the late kit update's
+# ECO into the eco folder, from the signed-off database: the two-lane bank's closing database, or the four-lane
+# bank's final database (that bank is built on the updated kit, and its ECO is its closing ECO, flow/closing.tcl).
+set closing_eco [expr {[info exists ::env(ECO)] && $::env(ECO) eq "closing"}]
+if {[info exists ::env(ECO)] && $::env(ECO) ni {closing update}} {
+  utl::error FLW 73 "ECO is closing or update, not $::env(ECO)"
+}
+if {$closing_eco} {
+  set frozen_dir $build_dir
+  set eco_dir $build_dir/closing
+} elseif {[namespace exists ::lanes4]} {
+  set frozen_dir $build_dir
+  set eco_dir $build_dir/eco
+} else {
+  set frozen_dir $build_dir/closing
+  set eco_dir $build_dir/eco
+}
+set frozen_db $frozen_dir/6_final.odb
+set frozen_spef $frozen_dir/6_final.spef
 set eco_report_dir $eco_dir/reports
-
-# Updated kit, written to the build folder by scripts/kit_update.py
-set kit_update_dir $build_dir/kit_update
-set rcx_rules $kit_update_dir/rcx_patterns.rules
-set banned_file $kit_update_dir/banned_cells.txt
-if {![file readable $banned_file] || ![file readable $rcx_rules]} {
-  utl::error FLW 70 "the updated kit is missing from $kit_update_dir: run make kit-update"
-}
-set list_file [open $banned_file]
-set banned_cells [lsearch -all -inline -not [split [read $list_file] "\n"] {}]
-close $list_file
-if {[llength $banned_cells] == 0} {
-  utl::error FLW 71 "$banned_file names no cell"
-}
-set eco_dont_use [concat $repair_dont_use $banned_cells]
-
-proc set_updated_wire_parasitics {} {
-  global kit_update_dir
-  source $kit_update_dir/layer_rc.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-}
 
 # Repair margins, as in the stages before
 set eco_setup_margin $setup_margin
@@ -34,6 +31,34 @@ set eco_hold_margin $hold_margin
 # Up to five passes (the router numbers its last pass from 0), and it stops early once clean. Two left 14
 # violations in run C2, where a net of the scan enable tree was routed again for a pin without access point.
 set eco_route_passes 4
+
+# The closing ECO keeps the kit as installed: its extraction rules (rcx_rules of flow/late_settings.tcl) and the
+# flow's cell choice.
+if {$closing_eco} {
+  set eco_dont_use $repair_dont_use
+} else {
+  # Updated kit, written to the build folder by scripts/kit_update.py
+  set kit_update_dir $build_dir/kit_update
+  set rcx_rules $kit_update_dir/rcx_patterns.rules
+  set banned_file $kit_update_dir/banned_cells.txt
+  if {![file readable $banned_file] || ![file readable $rcx_rules]} {
+    utl::error FLW 70 "the updated kit is missing from $kit_update_dir: run make kit-update"
+  }
+  set list_file [open $banned_file]
+  set banned_cells [lsearch -all -inline -not [split [read $list_file] "\n"] {}]
+  close $list_file
+  if {[llength $banned_cells] == 0} {
+    utl::error FLW 71 "$banned_file names no cell"
+  }
+  set eco_dont_use [concat $repair_dont_use $banned_cells]
+
+  proc set_updated_wire_parasitics {} {
+    global kit_update_dir
+    source $kit_update_dir/layer_rc.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+  }
+}
 
 # Timing by corner: setup, hold and electrical misses, and the two loops that the update squeezes most (the mark
 # loop from DEC to the next read's DEC, and the tag compare into LKP)

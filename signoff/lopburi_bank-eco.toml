@@ -26,13 +26,13 @@ rcx = "$build_dir/kit_update/rcx_patterns.rules"
 name = "FF"
 rcx = "$build_dir/kit_update/rcx_patterns.rules"
 
-# The frozen flow's final database is the start. The ECO may resize and buffer, and must keep the outline, the
+# The signed-off two-lane database, the closing ECO's, is the start. The ECO may resize and buffer, and must keep the outline, the
 # pins in their order and the power straps on M8 and M9 with their vias. The grid's rails and rail stacks below
 # M8 share layers with signal wires, and the macros' places are no key of this table, so
 # scripts/check_eco_frozen.tcl holds those. The clock tree is left free, because the added capacitance takes
 # some of its leaves over the clock slew limit.
 [frozen]
-start = "$build_dir/6_final.odb"
+start = "$build_dir/closing/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 

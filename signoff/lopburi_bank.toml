@@ -2,10 +2,11 @@ include = ["signoff/lopburi_bank.limits.toml", "signoff/lopburi_bank.power.toml"
 design = "design.json"
 patience = 4
 
+# The final database is the closing ECO's, which mends on the routed database what the flow left (make closing).
 [files]
 synth = "build/lopburi_bank/1_synth.v"
-odb = "build/lopburi_bank/6_final.odb"
-gds = "build/lopburi_bank/6_final.gds"
+odb = "build/lopburi_bank/closing/6_final.odb"
+gds = "build/lopburi_bank/closing/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,8 @@
-# Closing ECO of the four-lane bank on its routed final database. What the flow left under sign-off's timing is
-# mended here: a hold miss gets a delay buffer in front of its endpoint, a slew miss an SLVT driver. The buffers
-# are legalised here, and flow/eco_route.tcl routes them; with nothing to mend the database passes through.
+# Closing ECO on the flow's routed final database, for both banks: the two-lane bank's on the kit as installed
+# (ECO=closing, into the closing folder), the four-lane bank's on the updated kit that it is built on (into the eco
+# folder, see flow/eco_settings.tcl). What the flow left under sign-off's timing is mended here: a hold miss gets a
+# delay buffer in front of its endpoint, a slew miss an SLVT driver. The buffers are legalised here, and
+# flow/eco_route.tcl routes them; with nothing to mend the database passes through.
 source flow/settings.tcl
 source flow/late_settings.tcl
 source flow/route_settings.tcl
@@ -13,7 +15,7 @@ read_routed_libraries {SS TT FF}
 # Timing as sign-off reads it: the final stage's extraction at each corner, then the functional constraints, so
 # that the port budgets' reference register is picked on extracted wires
 foreach corner {SS TT FF} {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $frozen_spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
@@ -34,7 +36,7 @@ set slew_swapped [slew_swaps SS $slew_limit 0 closing_slew_swaps]
 utl::info FLW 53 "[llength $slew_swapped] drivers swapped to SLVT for slew"
 
 # Hold
-# This view reads hold within 0.5 ps of sign-off (run L3), so a margin of 2 ps suffices. A BUFx2 in RVT gives about
+# This view reads hold within 0.5 ps of sign-off (runs L3 and R8), so a margin of 2 ps suffices. A BUFx2 in RVT gives about
 # 15 ps at FF. Rounds go on while an endpoint at any corner is under the margin and keeps the setup reserve, with at
 # most three buffers in front of one endpoint.
 set closing_hold_margin 2
