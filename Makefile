@@ -363,6 +363,11 @@ endif
 # Scan shift simulation of a gate-level netlist, by default the final one
 NETLIST ?= $(B)/6_final.v
 
+# Clock bounds and clock-stop rules of the integration notes, zero-delay probes at both lane counts
+.PHONY: clock-probe
+clock-probe:
+	bash scripts/clock_probe.sh
+
 .PHONY: scan-shift
 scan-shift:
 	python3 scripts/scan_shift_sim $(NETLIST) --chain-report $(B)/reports/scan_chains.rpt --work $(B)/scan_shift
