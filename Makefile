@@ -318,7 +318,7 @@ model:
 clean:
 	rm -rf $(B)
 
-# CI, the README's test command: model tests, the four-state check, the bench, its coverage and mutants by
+# CI, the README's test command: model tests, the four-state check, the clock probe, the bench, its coverage and mutants by
 # sign-off for both banks, the four-lane flow through global placement with its checks, and the early sign-off of
 # its placed database
 
@@ -333,6 +333,7 @@ ci:
 	bash scripts/four_state_sim.sh
 	LANES=4 bash scripts/four_state_sim.sh
 	@echo "CI: four-state simulation passed at both lane counts"
+	bash scripts/clock_probe.sh
 	@mkdir -p $(B)/logs $(LANES4_LOGS)
 	$(MAKE) lanes4-global > $(LANES4_LOGS)/ci_flow.log 2>&1 & flow=$$!; \
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
