@@ -115,11 +115,11 @@ C1    2026-12-23  aedc04c          4      closing ECO,   +35.0     0        +3.0
                                           slew pass;
                                           coverage and
                                           mutants open)
-R8    2026-12-23  9eab5cd          2      GDS, sign-off  +33.6     0       -12.3   0         0        ..          ..        ..
+R8    2026-12-23  9eab5cd          2      GDS, sign-off  +33.6     0        -12.3   0         0        ..          ..        ..
                   (RTL), 4d2eba2          slack only
                   (flow)                  (156 hold
                                           misses at FF)
-R9    2026-12-23  9eab5cd          2      GDS, views,    +35.2     0       -2.4    0         0        ..          77,657    51.9
+R9    2026-12-23  9eab5cd          2      GDS, views,    +35.2     0        -2.4    0         0        ..          77,657    51.9
                   (RTL), 18bed14          own checks,
                   (flow)                  sign-off run
                                           stopped
@@ -127,6 +127,11 @@ R9    2026-12-23  9eab5cd          2      GDS, views,    +35.2     0       -2.4 
                                           final stage)
 C2    2026-12-23  9eab5cd          4      closing ECO,   +35.2     0        +1.9    0         0        12,914      85,684    52.3
                   (RTL), f648ca9          whole
+                  (flow)                  sign-off run
+                                          (SIGNOFF
+                                          PASS)
+R10   2026-12-24  9eab5cd          2      closing ECO,   +35.2     0        +2.0    0         0        11,829      77,665    51.9
+                  (RTL), 73bc03a          whole
                   (flow)                  sign-off run
                                           (SIGNOFF
                                           PASS)
@@ -192,6 +197,10 @@ Records:
 * ``r9_two_lane_reference_pick.rst`` (R9): R8 again from the clock tree with the
   reference picked as sign-off picks it, five hold misses of up to 2.4 ps left for a
   closing ECO, and the sign-off run that was stopped.
+
+* ``r10_two_lane_closing.rst`` (R10): the two-lane bank rebuilt from an empty folder with
+  R9's figures, its closing ECO (eight hold buffers, one slew swap), the ECO routing's
+  retry rule run end to end, and the whole sign-off run (SIGNOFF PASS).
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -3,20 +3,20 @@ lopburi_bank,bench_cycles,13787
 lopburi_bank,bench_decode_lanes,2
 lopburi_bank,bench_hit_latency_cycles,12
 lopburi_bank,bench_read_gbps,35.206
-lopburi_bank,cell_area_um2,11913.7
+lopburi_bank,cell_area_um2,11829.4
 lopburi_bank,core_area_um2,53520.3
 lopburi_bank,die_area_um2,54873.3
 lopburi_bank,excepted_endpoints,268
 lopburi_bank,exceptions,14
-lopburi_bank,hold_slack_ns,0.001943
+lopburi_bank,hold_slack_ns,0.002013
 lopburi_bank,max_delays_ns,0.909
 lopburi_bank,period_ns,0.909
-lopburi_bank,power_mw,154.169
+lopburi_bank,power_mw,154.074
 lopburi_bank,read_gbps_per_lane,17.603
-lopburi_bank,setup_slack_ns,0.035065
-lopburi_bank,synth_cells,67783
-lopburi_bank,timed_endpoints,62152
-lopburi_bank,wire_length_um,691650
+lopburi_bank,setup_slack_ns,0.035226
+lopburi_bank,synth_cells,67149
+lopburi_bank,timed_endpoints,62136
+lopburi_bank,wire_length_um,694529
 lopburi_bank-eco,bench_cycles,13787
 lopburi_bank-eco,bench_decode_lanes,2
 lopburi_bank-eco,bench_hit_latency_cycles,12

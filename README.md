@@ -8,9 +8,9 @@ correction path at a fixed latency. An erasure map remembers a failed macro per 
 the bank then corrects that erasure plus one more bad symbol. Tags are SEC-DED protected,
 and APB4 registers on their own clock hold the error counters, logs and firmware marks.
 Release 1.1 has two decode lanes (LANES = 2). Since then the RTL of both banks has three
-fixes (section After release 1.1). The four-lane bank, one sector a cycle, is signed off
-on the fixed RTL (run C2, section Four-lane bank below). The two-lane bank is not yet signed
-off on it.
+fixes (section After release 1.1). Both banks are signed off on the fixed RTL, each after a
+closing ECO on its routed database: the two-lane bank in run R10 and the four-lane bank, one
+sector a cycle, in run C2 (section Four-lane bank below).
 
 ![Floorplan of the ECO'd bank, cells and macros coloured by unit (run F1)](runs/f1_floorplan.png)
 
@@ -76,14 +76,17 @@ and mutant checks pass for both banks (two lanes:
 mutants 30 of 30; four lanes: lines 99.3%, branches 99.1%, mutants 28 of 30). The
 netlists change, so both banks were laid out again with the outlines kept:
 
-- Two lanes, runs R8 and R9 (runs/r8_two_lane_fixed_rtl.rst, runs/r9_two_lane_reference_pick.rst).
-  R8 missed hold at FF by 12.3 ps at 156 endpoints because the port budgets' reference
-  register was picked before any parasitics. With it picked as sign-off picks it
-  (`read_flow_constraints` in `flow/late_settings.tcl`, now for both banks), R9's final
-  stage reads setup +35.2 ps at SS and hold -2.4 ps at FF at five endpoints. These need
-  the delay buffers of a closing ECO, which the two-lane stages do not run yet, so the
-  two-lane bank on the fixed RTL is not signed off and the ECO'd bank was not built on it.
-  R9's views, own checks and nine of sign-off's checks passed before its run was stopped.
+- Two lanes, runs R8, R9 and R10 (runs/r8_two_lane_fixed_rtl.rst, runs/r9_two_lane_reference_pick.rst,
+  runs/r10_two_lane_closing.rst). R8 missed hold at FF by 12.3 ps at 156 endpoints because the port budgets'
+  reference register was picked before any parasitics. With it picked as sign-off picks it
+  (`read_flow_constraints` in `flow/late_settings.tcl`, now for both banks), R9's final stage read setup +35.2 ps
+  at SS and hold -2.4 ps at FF at five endpoints. R10 is the same flow from an empty build folder, with R9's
+  figures, followed by the closing ECO of the four-lane bank (`flow/closing.tcl`, `make closing`) on the kit as
+  installed. It added eight hold buffers and swapped one driver to SLVT for slew, and `signoff run
+  signoff/lopburi_bank.toml` on its database ended in SIGNOFF PASS (28 checks; setup +35.2 ps at SS, hold +2.0,
+  +11.9 and +21.1 ps at FF, TT and SS, IR drop 2.03% and 1.42% at 154.1 mW). The closing database in
+  `build/lopburi_bank/closing/` is now the two-lane bank's signed-off one, with its views in
+  `build/lopburi_bank/closing/views/`, and the late update's ECO starts from it.
 - Four lanes, run C2: SIGNOFF PASS after a closing ECO of six hold buffers (section
   Four-lane bank).
 
@@ -169,13 +172,15 @@ mutants, which were open on `map_contention_full`.
 |---|---|
 | `make ci` | the test command: model tests, four-state simulation at both lane counts, bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
-| `make views` | hand-off views in `build/lopburi_bank/views/`: GDS, abstract LEF, a late and an early Liberty model for each of SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
+| `make closing` | the closing ECO on the routed final database (hold buffers, SLVT drivers for slew), routed and extracted with the kit as installed, to `build/lopburi_bank/closing/`, the two-lane bank's signed-off database |
+| `make closing-views` | the hand-off views below of the signed-off two-lane bank, in `build/lopburi_bank/closing/views/` (`closing-compare-model` compares its models) |
+| `make views` | hand-off views of the flow's final database in `build/lopburi_bank/views/`: GDS, abstract LEF, a late and an early Liberty model for each of SS, TT and FF with supply pins, netlists, DEF, SPEF, the committed SDC of each mode and a plain hand-off SDC for each mode and corner, then `scripts/check_views.py` and `scripts/check_handoff_sdc.py` |
 | `make compare-model` | the late and early Liberty models at SS and FF against flat timing of the netlist and SPEF, port group by port group and port, failing beyond 5 ps of optimism (`eco-compare-model` for the ECO'd bank) |
 | `make kit-update` | the late kit update, written to `build/lopburi_bank/kit_update/` from the installed kit |
-| `make eco` | the update's ECO on the frozen routed database, to `build/lopburi_bank/eco/` |
+| `make eco` | the update's ECO on the signed-off database (`closing/`), to `build/lopburi_bank/eco/` |
 | `make eco-views` | the same views of the ECO'd bank, in `build/lopburi_bank/eco/views/` |
 | `make eco-signoff` | the ECO, its views, its own checks and the whole `signoff run` of `signoff/lopburi_bank-eco.toml` |
-| `make signoff` | the flow to GDS and the views, the project's own checks and the whole `signoff run`, then `make eco-signoff` and `make lanes4-signoff` |
+| `make signoff` | the flow to GDS, the closing ECO and its views, the project's own checks and the whole `signoff run`, then `make eco-signoff` and `make lanes4-signoff` |
 | `make netlist-check` | synthesises the two-lane bank and fails unless the netlist's sha256 is release 1.1's (`flow/release_1_1_netlist.sha256`). It holds for the RTL up to commit 31feebb and is not run in CI, since the RTL fixes of 9eab5cd change the netlist |
 | `make lanes4-<target>` | any target above for the four-lane bank (the same as `make BANK=lanes4 BUILD_DIR=build/lopburi_bank_lanes4 <target>`), for example `lanes4-kit-update`, `lanes4-place`, `lanes4-gds`, `lanes4-views` |
 | `make lanes4-checks` | the four-lane bank's own checks: the updated kit against the installed one, no banned cell in the final database, start utilisation and SLVT share |
@@ -275,9 +280,7 @@ two-lane bank. For the four-lane bank it holds the two-lane review and cover ben
 (`make lanes4-locked-benches`) because they state the two-lane buffer and accept timing. These are open or are
 weaknesses that the sign-off runs do not show:
 
-- The two-lane bank on the fixed RTL is not signed off: R9 misses hold at FF by up to 2.4 ps at five endpoints
-  (section After release 1.1), and the two-lane stages have no closing ECO to add delay buffers. The ECO'd bank has
-  not been built on the fixed RTL. Release 1.1 remains the signed two-lane bank.
+- The two-lane bank on the fixed RTL keeps 2.0 ps of hold at FF, the closing ECO's margin and no more (R10).
 - The clock bounds and the two clock-stop exceptions of `doc/integration.rst` (section Clocks) come from the RTL and
   from zero-delay Verilator probes at both lane counts, outside the repository's benches. Metastability, the
   crossing delay and gate-level timing were not modelled, so the real limits lie a synchroniser cycle or so inside
@@ -308,8 +311,8 @@ weaknesses that the sign-off runs do not show:
   that bound converged.
 - The two-lane ECO's sizing and buffering branch fails on a routed database: tried on L3's final database it stopped
   in `repair_design` with EST-0104 (inconsistent parasitics state), and without the placement estimate with RSZ-0074.
-  The released ECO never took that branch (E1 and F4 needed only flavour swaps). The four-lane closing ECO
-  (`flow/lanes4_closing.tcl`) inserts its hold buffers with `insert_buffer` instead.
+  The released ECO never took that branch (E1 and F4 needed only flavour swaps). The closing ECO
+  (`flow/closing.tcl`) inserts its hold buffers with `insert_buffer` instead.
 - Release 1.1's flow picked the port budgets' reference register before any parasitics, which its +1.9 ps of hold
   at one scan input reflects. Both banks now pick it as sign-off does (`flow/late_settings.tcl`).
 - The ECO's routing stage (`flow/eco_route.tcl`) walks the whole die in its first pass (about 13 minutes at four
