@@ -64,17 +64,94 @@ global_route -start_incremental
 # Banned cells
 source flow/eco_replace.tcl
 
-# Repair by flavour swaps: SLVT twins for setup at SS (logic cells only, no SLVT XOR or XNOR), then RVT twins
-# for hold at each corner, as in the frozen flow's last stage
+# Repair by flavour swaps: SLVT twins for setup at SS (logic cells only, no SLVT XOR or XNOR) and for slew at SS,
+# then RVT twins for hold at each corner, as in the frozen flow's last stage
 hold_register_flavours 1
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
   -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+# The update's 10% more wire capacitance took 19 pins of run R10's bank up to 23 ps over the slew limit at SS.
+set slew_swapped [slew_swaps SS $slew_limit 0 eco_slew_swaps]
+utl::info FLW 162 "[llength $slew_swapped] drivers swapped to SLVT for slew"
 set setup_floor [expr {min($eco_setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 foreach corner {FF TT SS} {
   set hold_swapped [hold_swaps $corner $route_hold_swap_margin $setup_floor $hold_swap_setup_reserve]
   utl::info FLW 83 "[llength $hold_swapped] cells swapped to RVT for hold at $corner"
 }
 report_eco_timing eco_swapped {SS TT FF}
+
+# Slew misses that a flavour swap cannot mend: the driver takes the next drive strength of its cell in its
+# flavour, up to three steps. In run E2 an SLVT INVx1 drove 90 um to two loads at 343 ps under the updated rules.
+# The new size changes the layout, so the cell is legalised and its nets are routed again below.
+proc slew_upsizes {corner limit} {
+  global report_dir eco_dont_use
+  set upsized {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set report $report_dir/eco_slew_upsizes_$round.rpt
+    report_check_types -max_slew -violators -scenes $corner > $report
+    set drivers {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        set pin [get_pins [escape_brackets $pin_name]]
+        if {[get_property $pin direction] ne "output"} {
+          set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        if {[llength $pin] == 1} {
+          lappend drivers [get_full_name [[lindex $pin 0] instance]]
+        }
+      } elseif {$line ne "" && ![regexp {^(max slew|Pin\s+Limit|-+)} $line]} {
+        close $file
+        error "unread line in $report: $line"
+      }
+    }
+    close $file
+
+    set progress 0
+    foreach name [lsort -unique $drivers] {
+      set inst [get_cells [escape_brackets $name]]
+      set cell [get_name [get_property $inst liberty_cell]]
+      if {![regexp {^([A-Z0-9]+)x([0-9]+)(p[0-9]+)?(f?)_ASAP7_75t_(L|SL|R)$} $cell -> base whole fraction fast flavour]
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell]} {
+        utl::warn FLW 163 "slew miss at the output of $name ($cell) left: no size to step to"
+        continue
+      }
+      set drive [expr {$whole + ($fraction eq "" ? 0 : [string range $fraction 1 end] / 10.0 ** [string length [string range $fraction 1 end]])}]
+      set next ""
+      set next_drive 1e9
+      foreach candidate [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+        set candidate_name [get_name $candidate]
+        if {![regexp "^${base}x(\[0-9\]+)(p\[0-9\]+)?f?_ASAP7_75t_$flavour\$" $candidate_name -> size_whole size_fraction]} {
+          continue
+        }
+        set size [expr {$size_whole + ($size_fraction eq "" ? 0 : [string range $size_fraction 1 end] / 10.0 ** [string length [string range $size_fraction 1 end]])}]
+        set banned 0
+        foreach pattern $eco_dont_use {
+          if {[string match $pattern $candidate_name]} {
+            set banned 1
+          }
+        }
+        if {!$banned && $size > $drive && $size < $next_drive} {
+          set next $candidate
+          set next_drive $size
+        }
+      }
+      if {$next eq ""} {
+        utl::warn FLW 163 "slew miss at the output of $name ($cell) left: no size to step to"
+        continue
+      }
+      replace_cell $inst $next
+      lappend upsized "$name [get_name $next]"
+      incr progress
+    }
+    utl::info FLW 164 "slew upsize round $round: [llength [lsort -unique $drivers]] drivers over the limit, $progress resized"
+    if {$progress == 0} {
+      break
+    }
+  }
+  return $upsized
+}
+set upsized [slew_upsizes SS $slew_limit]
+utl::info FLW 165 "[llength $upsized] drivers resized for slew: [join $upsized {, }]"
 
 # Sizing and buffering, only where swaps left a miss. Buffer removal is left out, because merging two nets needs
 # global routes of both, and the router holds none for the frozen nets.
@@ -156,20 +233,36 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 77 "$added cells added, $removed removed, $changed changed in master; [dict size $touched] nets to route again"
 
-# Flavour swaps alone are written as a script, which flow/eco_swap.tcl applies to the frozen database. The global
-# router's incremental update would take the wires off every net of a swapped cell in this session.
+# Flavour swaps and new sizes of existing cells are written as a script, which flow/eco_swap.tcl applies to the
+# frozen database. The global router's incremental update in this session took the wires and guides off every net
+# of a swapped cell (61 nets in run E2), which the detailed router then could not route.
 set swap_file $eco_dir/eco_swaps.tcl
 file delete -force $swap_file $eco_dir/eco_placed.odb
-if {$added == 0 && $removed == 0 && [dict size $touched] == 0} {
+set rewired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $frozen_nets $name] || [dict get $frozen_nets $name] ne [net_terminals $net])} {
+    incr rewired
+  }
+}
+if {$added == 0 && $removed == 0 && $rewired == 0} {
   set swaps [open $swap_file w]
+  set resized 0
   dict for {name cell} $frozen_cells {
     set master [[[$block findInst $name] getMaster] getName]
-    if {[lindex $cell 0] ne $master} {
+    set frozen_master [lindex $cell 0]
+    if {$frozen_master eq $master} {
+      continue
+    }
+    if {[string map {_75t_SL _75t_L _75t_R _75t_L} $frozen_master] eq [string map {_75t_SL _75t_L _75t_R _75t_L} $master]} {
       puts $swaps [list swap_flavour $name $master]
+    } else {
+      puts $swaps [list resize_cell $name $master]
+      incr resized
     }
   }
   close $swaps
-  utl::info FLW 85 "flavour swaps only, written to $swap_file"
+  utl::info FLW 85 "flavour swaps and $resized new sizes, written to $swap_file"
 } else {
   global_route -end_incremental -congestion_report_file $eco_report_dir/eco_congestion.rpt
   set changes [frozen_layout_changes $block $frozen_db]
