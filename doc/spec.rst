@@ -1318,11 +1318,13 @@ The script checks its outputs against the kit and fails if any term is not exact
 or anything else differs (seen on M4 left unscaled and on M5 unscaled in the layer RC).
 
 The ECO works in a fixed order. It replaces the banned instances, then repairs timing
-under the updated extraction by flavour swaps alone, SLVT twins of logic cells for setup
-at SS with a 5 ps margin and RVT twins for hold, as the flow's last stage does. Swaps
-keep every wire, so they are applied to the frozen database as a list and need no
-routing. Only if a miss is left do sizing and buffering follow, and the router then
-takes the nets that lost their wires.
+under the updated extraction by flavour swaps, SLVT twins of logic cells for setup at SS
+with a 5 ps margin and for slew at SS, and RVT twins for hold, as the flow's last stage
+does. Swaps keep every wire, so they are applied to the frozen database as a list and
+need no routing. A slew miss that no swap mends takes the next drive strength of its
+driver in the same flavour, up to three steps. That cell is legalised with every other
+cell locked, and only its nets are routed again. Only if a miss is left do sizing and
+buffering follow, and the router then takes the nets that lost their wires.
 
 Closing the four-lane bank
 --------------------------
