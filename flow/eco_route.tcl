@@ -36,6 +36,47 @@ if {[file exists $victim_file]} {
   }
   close $file
   utl::info FLW 92 "[llength [lsort -unique $victim_nets]] nets routed again: [join [lsort -unique $victim_nets]]"
+
+  # A database written by this stage has no guides on the nets it held, so a victim from one (run E2, on the
+  # closing database) takes the guides of the flow's final database, where its pins are the same. Without guides
+  # the router left it unrouted and reported nothing.
+  set unguided {}
+  foreach name [lsort -unique $victim_nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided $net
+    }
+  }
+  if {[llength $unguided] > 0} {
+    set flow_db [odb::dbDatabase_create]
+    odb::read_db $flow_db $build_dir/6_final.odb
+    set tech [ord::get_db_tech]
+    foreach net $unguided {
+      set source [[[$flow_db getChip] getBlock] findNet [$net getName]]
+      if {$source eq "NULL" || [llength [$source getGuides]] == 0} {
+        utl::error FLW 96 "router victim [$net getName] has no guides here or in $build_dir/6_final.odb"
+      }
+      foreach side [list $net $source] {
+        set pins($side) [lsort [lmap iterm [$side getITerms] {
+          list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+      }
+      if {$pins($net) ne $pins($source)} {
+        utl::error FLW 96 "router victim [$net getName] has other pins in $build_dir/6_final.odb"
+      }
+      foreach guide [$source getGuides] {
+        set via_layer [$guide getViaLayer]
+        if {$via_layer ne "NULL"} {
+          set via_layer [$tech findLayer [$via_layer getName]]
+        }
+        odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] $via_layer [$guide getBox] \
+          [$guide isCongested]
+      }
+      array unset pins
+    }
+    odb::dbDatabase_destroy $flow_db
+    utl::info FLW 97 "[llength $unguided] victim nets take the guides of $build_dir/6_final.odb"
+  }
 }
 
 # Only the nets that flow/eco.tcl left without wires are routed. Every other net loses its guides, so that the
@@ -64,6 +105,17 @@ if {$unrouted > 0} {
   if {$violations > 0} {
     utl::error FLW 93 "$violations routing violations left after the ECO's routing, see $eco_report_dir/eco_route_drc.rpt"
   }
+}
+
+# Every net with two or more pins must have wires: the router reports no violation for a net it left unrouted.
+set unrouted_after {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted_after [$net getName]
+  }
+}
+if {[llength $unrouted_after] > 0} {
+  utl::error FLW 98 "[llength $unrouted_after] nets left without wires: [join [lrange $unrouted_after 0 9]]"
 }
 
 # Fill by flavour, as in the final stage
