@@ -13,8 +13,9 @@ integrates the ECO'd bank if it is built with the updated kit.
 Views
 =====
 
-The views are built from the final database of the flow and are never committed.
-``make views`` builds them for the frozen bank in ``build/lopburi_bank/views/``, and
+The views are built from the signed-off database and are never committed.
+``make closing-views`` builds them for the frozen bank, after its closing ECO, in
+``build/lopburi_bank/closing/views/``, and
 ``make eco-views`` builds the same set for the bank after the late kit update's ECO in
 ``build/lopburi_bank/eco/views/``. Each corner's Liberty models are written in an
 OpenROAD session of their own, because with several corners loaded the fast model would
@@ -427,37 +428,33 @@ The late kit update bans every logic cell below x1 drive and every SLVT XOR and 
 and adds 10% to the wire capacitance of M1 to M7. The ECO keeps the outline, pins,
 macros and supply wiring of the frozen bank, which ``scripts/check_eco_frozen.tcl`` and
 sign-off's frozen check hold. The frozen bank used no banned cell and kept 35 ps of
-setup at SS for the update, so the ECO of run E1 changed no cell and no wire. The chip
-keeps the bank's footprint, pins and GDS and takes the ECO'd bank's Liberty models and
-SPEF, which carry the higher wire capacitance.
+setup at SS for the update. The chip keeps the bank's footprint, pins and GDS and takes
+the ECO'd bank's Liberty models and SPEF, which carry the higher wire capacitance.
 
 The figures are sign-off's, with the kit's extraction rules for the frozen bank and
-the updated rules for the ECO'd bank (runs R7 and E1).
+the updated rules for the ECO'd bank (runs R10 and E2).
 
 ==============================  ===========================  ===========================
-figure                          frozen bank (R7)             ECO'd bank (E1)
+figure                          frozen bank (R10)            ECO'd bank (E2)
 ==============================  ===========================  ===========================
-setup at SS, WNS (TNS)          +35.1 ps (0)                 +17.3 ps (0)
-hold at FF                      +1.9 ps                      +2.6 ps
-hold at TT                      +11.2 ps                     +12.2 ps
-hold at SS                      +18.0 ps                     +19.0 ps
+setup at SS, WNS (TNS)          +35.2 ps (0)                 +16.6 ps (0)
+hold at FF                      +2.0 ps                      +1.5 ps
+hold at TT                      +11.9 ps                     +12.1 ps
+hold at SS                      +21.1 ps                     +21.4 ps
 slew and load misses            0                            0
-cells added, removed, resized   not applicable               0, 0, 0
-cells                           78,563                       78,563
-cell area                       11,914 µm²                   11,914 µm²
-SLVT share                      0.20%                        0.20%
-workload power at TT            154.2 mW                     154.7 mW
-static drop, VDD                2.04% (14.3 mV)              2.04% (14.3 mV)
-static drop, VSS                1.46% (10.2 mV)              1.49% (10.4 mV)
-wire length                     691,650 µm                   691,650 µm
-nets rerouted                   not applicable               0
-ECO run time                    not applicable               30 minutes to GDS and views
+cells swapped, resized          not applicable               31 by flavour, 1 to a larger size
+cells                           77,665                       77,665
+cell area                       11,829 µm²                   11,829 µm²
+SLVT share                      0.15%                        0.15%
+workload power at TT            154.1 mW                     154.6 mW
+static drop, VDD                2.03% (14.2 mV)              2.03% (14.2 mV)
+static drop, VSS                1.42% (9.9 mV)               1.43% (10.0 mV)
+nets rerouted                   not applicable               2, and 2 more that the router disturbed
 ==============================  ===========================  ===========================
 
-The update took 17.8 ps at SS, all of it on the decode paths: DEC's
-``dec_q_candidate`` and PRE's ``pre_q_n1_inverse`` registers lost 17 to 18 ps, the mark
-loop from DEC's decision back into DEC 16 ps, and the tag compare into LKP
-11 ps. Nothing was swapped or resized for it. Hold got about 1 ps better at every
-corner. The Liberty models of the ECO'd bank are slower by 2 to 3%: the median
-clock-to-output at SS is 612.9 ps against 600.2, and the ``clk`` latency 482.5 ps
-against 469.9.
+The update took 18.6 ps at SS, on the same decode paths as in release 1.1, and the
+mark loop from DEC's decision back into DEC 12.3 ps. With 10% more wire capacitance 19
+pins went over the slew limit at SS. SLVT swaps mend all but one net, where an SLVT INVx1
+drives 90 µm and the worst pin is 23 ps over, and the ECO gives that net an SLVT INVx2 in
+the same place. Hold changed by under 1.5 ps at every
+corner.

@@ -135,6 +135,11 @@ R10   2026-12-24  9eab5cd          2      closing ECO,   +35.2     0        +2.0
                   (flow)                  sign-off run
                                           (SIGNOFF
                                           PASS)
+E2    2026-12-24  R10's database,  2      late update's  +16.6     0        +1.5    0         0        11,829      77,665    51.9
+                  efde06d (flow)          ECO, whole
+                                          sign-off run
+                                          (SIGNOFF
+                                          PASS)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -201,6 +206,9 @@ Records:
 * ``r10_two_lane_closing.rst`` (R10): the two-lane bank rebuilt from an empty folder with
   R9's figures, its closing ECO (eight hold buffers, one slew swap), the ECO routing's
   retry rule run end to end, and the whole sign-off run (SIGNOFF PASS).
+* ``e2_late_update_fixed_rtl.rst`` (E2): the late kit update on R10's database, the
+  ECO's slew repair (SLVT swaps and one larger driver), the victim net that its routing
+  left open, and the whole sign-off run.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -21,20 +21,20 @@ lopburi_bank-eco,bench_cycles,13787
 lopburi_bank-eco,bench_decode_lanes,2
 lopburi_bank-eco,bench_hit_latency_cycles,12
 lopburi_bank-eco,bench_read_gbps,35.206
-lopburi_bank-eco,cell_area_um2,11913.7
+lopburi_bank-eco,cell_area_um2,11829.4
 lopburi_bank-eco,core_area_um2,53520.3
 lopburi_bank-eco,die_area_um2,54873.3
 lopburi_bank-eco,excepted_endpoints,268
 lopburi_bank-eco,exceptions,14
-lopburi_bank-eco,hold_slack_ns,0.002627
+lopburi_bank-eco,hold_slack_ns,0.00151
 lopburi_bank-eco,max_delays_ns,0.909
 lopburi_bank-eco,period_ns,0.909
-lopburi_bank-eco,power_mw,154.694
+lopburi_bank-eco,power_mw,154.603
 lopburi_bank-eco,read_gbps_per_lane,17.603
-lopburi_bank-eco,setup_slack_ns,0.017338
-lopburi_bank-eco,synth_cells,67783
-lopburi_bank-eco,timed_endpoints,62152
-lopburi_bank-eco,wire_length_um,691650
+lopburi_bank-eco,setup_slack_ns,0.016584
+lopburi_bank-eco,synth_cells,67149
+lopburi_bank-eco,timed_endpoints,62136
+lopburi_bank-eco,wire_length_um,694529
 lopburi_bank_lanes4,bench_cycles,7786
 lopburi_bank_lanes4,bench_decode_lanes,4
 lopburi_bank_lanes4,bench_hit_latency_cycles,12

@@ -86,7 +86,16 @@ netlists change, so both banks were laid out again with the outlines kept:
   signoff/lopburi_bank.toml` on its database ended in SIGNOFF PASS (28 checks; setup +35.2 ps at SS, hold +2.0,
   +11.9 and +21.1 ps at FF, TT and SS, IR drop 2.03% and 1.42% at 154.1 mW). The closing database in
   `build/lopburi_bank/closing/` is now the two-lane bank's signed-off one, with its views in
-  `build/lopburi_bank/closing/views/`, and the late update's ECO starts from it.
+  `build/lopburi_bank/closing/views/`, and the late update's ECO starts from it. R10's closing ECO ran with the
+  routing stage of commit 2ef10c6; `flow/eco_route.tcl` changed after it (efde06d, victims without guides), so
+  a rebuild from HEAD routes the closing ECO again with the same victim list.
+- The two-lane bank after the late kit update, run E2 (runs/e2_late_update_fixed_rtl.rst): the ECO on R10's
+  database needed a slew repair of its own (SLVT swaps and one driver one size up), and its routing stage a fix
+  for victim nets without guides, which had left one net open. `signoff run signoff/lopburi_bank-eco.toml` on
+  the ECO'd database ended in SIGNOFF PASS (29 checks; setup +16.6 ps at SS, hold +1.5, +12.1 and +21.4 ps at FF, TT
+  and SS, IR drop 2.03% and 1.43% at 154.6 mW; structure 7 of 7 with the narrowed unread-input allowance). Its
+  last routing, final stage, views and own checks were run by their recipes' commands, because `make eco` would
+  first have routed the closing ECO again (its routing hash holds the changed script).
 - Four lanes, run C2: SIGNOFF PASS after a closing ECO of six hold buffers (section
   Four-lane bank).
 
@@ -254,6 +263,7 @@ on a bad input:
 | `scripts/power_groups.py` (power by group from a power report) | a power figure `abc`: `unreadable line`, exit 1 |
 | `scripts/slack_correlation.tcl` (the flow's slack of sign-off's 20 worst setup and hold endpoints beside sign-off's) | an empty sign-off timing folder: `no sign-off timing facts at .../SS/sta.tsv`, exit 1 |
 | `flow/eco_route.tcl` (no routing violation left after the ECO's routing, FLW-0093) | C2's fourth start, with three spacings between VDD and `clknet_0_pclk` left: `[ERROR FLW-0093] 3 routing violations left after the ECO's routing`, stage stopped |
+| `flow/eco_route.tcl` (no net with two or more pins left without wires, FLW-0098) | the same loop on E2's first ECO'd database, whose routing had left a victim net unrouted: `[ERROR FLW-0098] 1 nets left without wires: u_apb.irq_mask\[1\]_reg_QN` |
 | `make power-sources-check` (the supply entry points written from the run's grid equal the committed file) | one committed entry point moved by 0.4 µm: `FAIL the supply entry points of this run's grid differ from the committed signoff/lopburi_bank_lanes4.power.toml: copy build/lopburi_bank_lanes4/power.toml to signoff/lopburi_bank_lanes4.power.toml, commit it and run again`, exit 1 |
 
 ## Contents
@@ -280,7 +290,10 @@ two-lane bank. For the four-lane bank it holds the two-lane review and cover ben
 (`make lanes4-locked-benches`) because they state the two-lane buffer and accept timing. These are open or are
 weaknesses that the sign-off runs do not show:
 
-- The two-lane bank on the fixed RTL keeps 2.0 ps of hold at FF, the closing ECO's margin and no more (R10).
+- The two-lane bank on the fixed RTL keeps 2.0 ps of hold at FF, the closing ECO's margin and no more (R10), and
+  1.5 ps after the late update (E2).
+- E2's last routing, final stage, views and own checks were run by their make recipes' commands, not by make, and
+  a rebuild from HEAD routes R10's closing ECO again before the update's ECO; neither rebuild was run.
 - The clock bounds and the two clock-stop exceptions of `doc/integration.rst` (section Clocks) come from the RTL and
   from zero-delay Verilator probes at both lane counts, outside the repository's benches. Metastability, the
   crossing delay and gate-level timing were not modelled, so the real limits lie a synchroniser cycle or so inside
@@ -297,10 +310,10 @@ weaknesses that the sign-off runs do not show:
   column 15), fed straight by the previous flop of its chain. Flat timing at the chip
   level can read hold inside a block a few picoseconds worse than the block alone, and
   this margin does not cover that.
-- The ECO had nothing to change in E1, so its replacement of banned cells and its sizing
-  and buffering branch, which needs the router, have not run on a database that signs
-  off. Its flavour swaps ran on R6's database (runs/e1_late_update_eco.rst). A probe with
-  two more cells banned on a copy of F3's database was stopped before its ECO stage ended
+- The ECO's replacement of banned cells and its sizing and buffering branch have not run on a database that
+  signs off: neither E1 nor E2 had a banned cell in use, and E2's slew misses were mended by a swap and one new
+  drive strength. Its flavour swaps ran on R6's database (runs/e1_late_update_eco.rst). A probe with two more
+  cells banned on a copy of F3's database was stopped before its ECO stage ended
   (runs/f4_release_1_1_empty_folder.rst).
 - Review finding 8 is closed as placed, not by moving the lanes: they spread west of the
   decode block, and the routed mark loop keeps +45.3 ps at SS (R7) and +29.3 ps after the
@@ -315,10 +328,11 @@ weaknesses that the sign-off runs do not show:
   (`flow/closing.tcl`) inserts its hold buffers with `insert_buffer` instead.
 - Release 1.1's flow picked the port budgets' reference register before any parasitics, which its +1.9 ps of hold
   at one scan input reflects. Both banks now pick it as sign-off does (`flow/late_settings.tcl`).
-- The ECO's routing stage (`flow/eco_route.tcl`) walks the whole die in its first pass (about 13 minutes at four
-  lanes, 36 GB), so it cannot run beside a detailed route or a whole sign-off run. Its retry rule in `flow/eco.mk`
-  was changed during run C2, and the lists of its last two attempts there were written by hand as the rule writes
-  them; the changed rule has not yet run an attempt end to end.
+- The ECO's routing stage (`flow/eco_route.tcl`) walks the whole die in every attempt (about 21 minutes at two
+  lanes, 35 GB), so it cannot run beside a detailed route or a whole sign-off run. Every routed ECO so far (C1, C2,
+  R10, E2) left a spacing between `clknet_0_pclk` and VDD near the APB block in its first attempt, far from any
+  changed cell, so the retry rule's second attempt (run end to end in R10 and E2) costs another 21 minutes each
+  time. The cause was not found.
 - The four-lane repair after routing leaves slew within 10% of the limit where the driver is already SLVT; a larger
   driver would need new wires.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
