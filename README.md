@@ -179,7 +179,7 @@ mutants, which were open on `map_contention_full`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state simulation at both lane counts, bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
+| `make ci` | the test command: model tests, four-state simulation at both lane counts, the clock probe (`make clock-probe`), bench, coverage and mutants by sign-off for both banks, the four-lane flow through global placement with its floorplan and scan checks, and the four-lane early sign-off |
 | `make gds` | synthesis to GDS, each stage with a checkpoint in `build/lopburi_bank/` |
 | `make closing` | the closing ECO on the routed final database (hold buffers, SLVT drivers for slew), routed and extracted with the kit as installed, to `build/lopburi_bank/closing/`, the two-lane bank's signed-off database |
 | `make closing-views` | the hand-off views below of the signed-off two-lane bank, in `build/lopburi_bank/closing/views/` (`closing-compare-model` compares its models) |
