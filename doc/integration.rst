@@ -268,32 +268,21 @@ both       shift   10 ns             3.0 ns in and out on every port
 =========  ======  ================  ==================================================
 
 ``clk`` and ``pclk`` are asynchronous, and every path between them ends in the bank's
-own synchronisers, so the chip needs no phase relation between the two. Either clock may
-run slower than its rated period within two bounds, found from the RTL and by zero-delay
-simulation at both lane counts (``make clock-probe`` runs each just inside and just
-outside):
-
-- ``pclk`` up to 100 ns. The exact limit is two ``pclk`` periods shorter than 255 + k
-  ``clk`` periods, with ``rst_n`` low at k ``clk`` edges (116.8 ns at 909 ps and k = 2).
-  A slower ``pclk`` can miss a core reset, so that an access in flight ends without
-  ``apb_pslverr``, or a write that starts as the reset acts takes effect.
-- ``clk`` up to four ``pclk`` periods (20 ns at 5 ns). The exact limit is three ``clk``
-  periods shorter than 18 + L ``pclk`` periods, with ``presetn`` low at L ``pclk``
-  edges. Past it, the last core-bound write can be replayed after an APB reset.
-
-Both clocks are timed at their rated periods only, so neither may run faster. The
-wait-state figures of the interface, and the three ``pclk`` cycles in which the ``pclk``
-side sees the core go down and come back, are for 909 ps and 5 ns.
+own synchronisers. Either clock may run slower than its rated period (909 ps and 5 ns),
+as long as the ``pclk`` period is at most 80 ``clk`` periods and the ``clk`` period at
+most four ``pclk`` periods. Both clocks are timed at their rated periods only, so neither
+may run faster. The wait-state figures of the interface are for 909 ps and 5 ns.
 
 ``pclk`` may be stopped between APB transfers, and ``clk`` while no command is in flight
-and no core-bound APB access is open, with two exceptions found the same way:
+and no core-bound APB access is open, with two exceptions:
 
 - After ``pclk`` has been stopped during a core reset or the sweep, a core-bound write
   must not start at the first or second ``pclk`` edge after the restart, because it can
   end with ``apb_pslverr`` and still take effect.
-- Let F be the third ``pclk`` edge after ``presetn`` falls. ``clk`` must run until three
-  ``clk`` cycles after F, or else stay stopped until L + 31 ``pclk`` cycles after F,
-  because a restart in between can replay the last core-bound write.
+- Let F be the third ``pclk`` edge after ``presetn`` falls, and L the number of ``pclk``
+  edges at which ``presetn`` is low. ``clk`` must run until three ``clk`` cycles after F,
+  or else stay stopped until L + 31 ``pclk`` cycles after F, because a restart in between
+  can replay the last core-bound write.
 
 A core-bound access waits for a stopped ``clk`` with ``apb_pready`` low, and there is no
 time-out.

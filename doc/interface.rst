@@ -483,10 +483,11 @@ clear, PLRU bits 0, threshold 16).
 
 A ``clk``-domain APB access during the reset or the sweep, or in flight and not yet
 answered by the core when the reset asserts, completes with ``apb_pslverr``. It has no
-effect, or its effect is erased by the reset. With the clocks at 909 ps and 5 ns, the
-``pclk`` side sees the core down within three ``pclk`` cycles after the core reset acts. Such accesses keep failing until the ``pclk`` side has seen the end of
-the sweep, up to three ``pclk`` cycles after it. ID and IRQ_MASK are not affected, and
-``apb_irq`` falls once the cleared IRQ_STATUS has been synchronised.
+effect, or its effect is erased by the reset. The ``pclk`` side sees the core down
+within three ``pclk`` cycles after the core reset acts. Such accesses keep failing until
+the ``pclk`` side has seen the end of the sweep, up to three ``pclk`` cycles after it.
+ID and IRQ_MASK are not affected, and ``apb_irq`` falls once the cleared IRQ_STATUS has
+been synchronised.
 
 APB reset
 ---------

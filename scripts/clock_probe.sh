@@ -31,12 +31,15 @@ done
 
 # probes: name, expected outcome, plusargs
 # An expected failure lists the failed checks the bench must report, and no others. k is the number of clk edges
-# at which rst_n is low and L the number of pclk edges at which presetn is low. The pclk limit is
-# 2 T_pclk < (255 + k) T_clk and the clk limit 3 T_clk < (18 + L) T_pclk. An access in flight across a core reset
-# fails only once T_pclk exceeds (257 + k) T_clk. In the restart probes pclk restarts 1000 ps before core_up rises,
+# at which rst_n is low and L the number of pclk edges at which presetn is low. In zero-delay simulation the pclk
+# limit is 2 T_pclk < (255 + k) T_clk and the clk limit 3 T_clk < (18 + L) T_pclk. An access in flight across a
+# core reset fails only once T_pclk exceeds (257 + k) T_clk. With each synchroniser one edge late the limits are
+# 3 T_pclk < (254 + k) T_clk and 4 T_clk < (17 + L) T_pclk, and the bounds of the integration notes (pclk at most
+# 80 clk periods, clk at most four pclk periods, k and L at least 2) lie inside them; pclk_80_clk and clk_20ns run
+# at those bounds. In the restart probes pclk restarts 1000 ps before core_up rises,
 # and in the clkwindow probes times count from the pclk edge at which apb_up falls.
 probes=$(cat <<'LIST'
-pclk_100ns           pass                       +scenario=start +clk_ps=909 +pclk_ps=100000 +low_edges=2 +margin_ps=1
+pclk_80_clk          pass                       +scenario=start +clk_ps=909 +pclk_ps=72720  +low_edges=2 +margin_ps=1
 pclk_k2_inside       pass                       +scenario=start +clk_ps=909 +pclk_ps=116806 +low_edges=2 +margin_ps=1
 pclk_k2_outside      fail:probe_write_applied   +scenario=start +clk_ps=909 +pclk_ps=116807 +low_edges=2 +margin_ps=1
 pclk_k20_inside      pass                       +scenario=start +clk_ps=909 +pclk_ps=124987 +low_edges=20 +margin_ps=1

@@ -254,7 +254,7 @@ on a bad input:
 | `scripts/four_state_sim.sh` (also `LANES=4`) | `--broken-model tag` or `map` (read data unknown): `four_state_sim: FAIL`, at both lane counts |
 | `model/run_tests.py` | 45 deliberately broken copies of the model, each failing at least one test |
 | `model/buffer_bound.py` (the update buffer holds at most two entries at LANES = 2; at LANES = 4 nothing is dropped, the free entries never fall below the commands in flight and one changing row is never throttled) | DRD allowed in both parities: `FAILED, 6 entries reached`; `--lanes 4 --general 10`: the changing row throttled at 19 of 200 edges; `--no-reservation`: `update dropped ... after 21 edges`; `--rewrite-entry general`: free entries below the commands in flight after 12 edges |
-| `scripts/clock_probe.sh` (`make clock-probe`: each clock bound and clock-stop rule of `doc/integration.rst`, section Clocks, just inside and just outside, at both lane counts) | one probe expected to fail (`CLOCK_PROBE_EXPECT=clk_l2_inside=fail:replay`): `CLOCK PROBE FAIL: 22 of 23 runs as expected at LANES = 2`, exit 1; the bench's time limit cut to 20 µs: 9 runs broken, exit 1 |
+| `scripts/clock_probe.sh` (`make clock-probe`: a run at each of the two clock bounds of `doc/integration.rst`, section Clocks, and the zero-delay limits behind them and each clock-stop rule just inside and just outside, at both lane counts) | one probe expected to fail (`CLOCK_PROBE_EXPECT=clk_l2_inside=fail:replay`): `CLOCK PROBE FAIL: 22 of 23 runs as expected at LANES = 2`, exit 1; the bench's time limit cut to 20 µs: 9 runs broken, exit 1 |
 | `scripts/locked_benches.sh` (`make lanes4-locked-benches`: the two-lane bank's review and cover benches at LANES = 4) | fails today on both benches, which `tb/pending` lists |
 | `scripts/workload_power.tcl` (instance powers from a workload dump, every cell pin annotated) | a dump with the decode block's scopes renamed: FLW-0157, 73.35% annotated, no table written |
 | `scripts/clock_report.tcl` (latency by corner and region, port registers, clock cells) | a placed database without a tree: `FAIL no clock buffer found below the clk port`, exit 1 |
@@ -294,13 +294,13 @@ weaknesses that the sign-off runs do not show:
   1.5 ps after the late update (E2).
 - E2's last routing, final stage, views and own checks were run by their make recipes' commands, not by make, and
   a rebuild from HEAD routes R10's closing ECO again before the update's ECO; neither rebuild was run.
-- The clock bounds and the two clock-stop exceptions of `doc/integration.rst` (section Clocks) come from the RTL and
-  from zero-delay Verilator probes at both lane counts, outside the repository's benches. Metastability, the
-  crossing delay and gate-level timing were not modelled, so the real limits lie a synchroniser cycle or so inside
-  them. The exceptions are behaviours of the RTL that the chip must respect: a core-bound write can take effect
-  although it ends with `apb_pslverr` when `pclk` restarts after a core reset, and a `clk` restarted within a window
-  after an APB reset can replay the last core-bound write. Only CTRL writes were probed for the replay, and the
-  command port was idle in those probes.
+- The two clock-stop exceptions of `doc/integration.rst` (section Clocks) are behaviours of the RTL that the chip
+  must respect: a core-bound write can take effect although it ends with `apb_pslverr` when `pclk` restarts after a
+  core reset, and a `clk` restarted within a window after an APB reset can replay the last core-bound write. Their
+  windows come from the RTL and from zero-delay Verilator probes at both lane counts (`make clock-probe`).
+  Metastability, the crossing delay and gate-level timing were not modelled, so the real windows may be a
+  synchroniser cycle wider. Only CTRL writes were probed for the replay, and the command port was idle in those
+  probes.
 - Two claims of the interface were checked by reading the RTL but not simulated: a queued bubble that meets a slot
   blocked by a tag write (whether the room check can then hold `cmd_ready` low when the issue rule allows it), and
   the core-down delay on the `pclk` side with metastability.
