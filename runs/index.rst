@@ -140,6 +140,13 @@ E2    2026-12-24  R10's database,  2      late update's  +16.6     0        +1.5
                                           sign-off run
                                           (SIGNOFF
                                           PASS)
+H1    2026-12-24  R10's and E2's   2      both ECOs'     +35.2,    0        +2.0,   0         0        11,829      77,665    51.9
+                  folder, 5bc68df         routing by     +16.6              +1.5
+                  (flow as                make, both
+                  efde06d)                whole
+                                          sign-off runs
+                                          (SIGNOFF
+                                          PASS)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -209,6 +216,9 @@ Records:
 * ``e2_late_update_fixed_rtl.rst`` (E2): the late kit update on R10's database, the
   ECO's slew repair (SLVT swaps and one larger driver), the victim net that its routing
   left open, and the whole sign-off run.
+* ``h1_make_at_head.rst`` (H1): ``make signoff`` at a later commit on the folder R10 and
+  E2 left, which routed both ECOs again to the same databases, byte for byte, and passed
+  both whole sign-off runs with the same figures.
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -87,15 +87,18 @@ netlists change, so both banks were laid out again with the outlines kept:
   +11.9 and +21.1 ps at FF, TT and SS, IR drop 2.03% and 1.42% at 154.1 mW). The closing database in
   `build/lopburi_bank/closing/` is now the two-lane bank's signed-off one, with its views in
   `build/lopburi_bank/closing/views/`, and the late update's ECO starts from it. R10's closing ECO ran with the
-  routing stage of commit 2ef10c6; `flow/eco_route.tcl` changed after it (efde06d, victims without guides), so
-  a rebuild from HEAD routes the closing ECO again with the same victim list.
+  routing stage of commit 2ef10c6; `flow/eco_route.tcl` changed after it (efde06d, victims without guides).
+  Run H1 (runs/h1_make_at_head.rst) ran `make signoff` at 5bc68df on the folder R10 and E2 left: it routed both
+  ECOs again, since their routing hashes hold that script, got both routed databases byte for byte, and both
+  sign-off runs passed with R10's and E2's figures.
 - The two-lane bank after the late kit update, run E2 (runs/e2_late_update_fixed_rtl.rst): the ECO on R10's
   database needed a slew repair of its own (SLVT swaps and one driver one size up), and its routing stage a fix
   for victim nets without guides, which had left one net open. `signoff run signoff/lopburi_bank-eco.toml` on
   the ECO'd database ended in SIGNOFF PASS (29 checks; setup +16.6 ps at SS, hold +1.5, +12.1 and +21.4 ps at FF, TT
   and SS, IR drop 2.03% and 1.43% at 154.6 mW; structure 7 of 7 with the narrowed unread-input allowance). Its
   last routing, final stage, views and own checks were run by their recipes' commands, because `make eco` would
-  first have routed the closing ECO again (its routing hash holds the changed script).
+  first have routed the closing ECO again (its routing hash holds the changed script); run H1 then made them by
+  `make`, with the same database.
 - Four lanes, run C2: SIGNOFF PASS after a closing ECO of six hold buffers (section
   Four-lane bank).
 
@@ -292,8 +295,9 @@ weaknesses that the sign-off runs do not show:
 
 - The two-lane bank on the fixed RTL keeps 2.0 ps of hold at FF, the closing ECO's margin and no more (R10), and
   1.5 ps after the late update (E2).
-- E2's last routing, final stage, views and own checks were run by their make recipes' commands, not by make, and
-  a rebuild from HEAD routes R10's closing ECO again before the update's ECO; neither rebuild was run.
+- Run H1 made R10's and E2's results again by `make` from the folder they left, not from an empty one, so both
+  ECOs' placement stages were not run again and each routing stage started with its earlier victim list. A
+  rebuild of the two-lane bank from an empty folder at the current commit was not run.
 - The two clock-stop exceptions of `doc/integration.rst` (section Clocks) are behaviours of the RTL that the chip
   must respect: a core-bound write can take effect although it ends with `apb_pslverr` when `pclk` restarts after a
   core reset, and a `clk` restarted within a window after an APB reset can replay the last core-bound write. Their
