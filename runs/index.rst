@@ -147,6 +147,11 @@ H1    2026-12-24  R10's and E2's   2      both ECOs'     +35.2,    0        +2.0
                                           sign-off runs
                                           (SIGNOFF
                                           PASS)
+C3    2026-12-24  9eab5cd          4      closing ECO,   +35.2     0        +1.9    0         0        12,913      85,684    52.3
+                  (RTL), 5bc68df          whole
+                  (flow)                  sign-off run
+                                          (SIGNOFF
+                                          PASS)
 ====  ==========  ===============  =====  =============  ========  =======  ======  ========  =======  ==========  ========  =====
 
 Records:
@@ -219,6 +224,10 @@ Records:
 * ``h1_make_at_head.rst`` (H1): ``make signoff`` at a later commit on the folder R10 and
   E2 left, which routed both ECOs again to the same databases, byte for byte, and passed
   both whole sign-off runs with the same figures.
+* ``c3_four_lane_at_head.rst`` (C3): the four-lane bank from an empty folder by ``make``
+  at the same commit, C2's figures at every stage, the ECO routing's three attempts by
+  the retry rule, the cause of the ``clknet_0_pclk`` spacings, and the whole sign-off run
+  (SIGNOFF PASS).
 
 S1, S2 and P1 ran on RTL that was being written in the working tree before the first RTL
 commit, so their figures are not reproducible from a commit. S2 counted an older RTL

@@ -175,6 +175,11 @@ on any violation left, and a retry for a net with a violation left.
 | static IR drop | 3% per rail | VDD 2.03% (14.2 mV), VSS 1.52% (10.7 mV) by sign-off at 164.2 mW |
 | cells, SLVT | 150,000 at most; SLVT at most 32% | 75,212 synthesised, 85,684 after routing; SLVT 0.37%, own check |
 
+Run C3 (runs/c3_four_lane_at_head.rst) built the four-lane bank again from an empty folder by `make` at commit
+5bc68df, after the stage scripts' renames and moves, with C2's figures at every stage: the closing ECO's routing
+took its three attempts by the retry rule alone, and the whole sign-off run ended in SIGNOFF PASS with C2's
+figures (setup +35.2 ps, hold +1.9 ps at FF, IR drop 2.03% and 1.52% at 164.2 mW).
+
 C1 (runs/c1_four_lane_closure.rst) built the RTL of aedc04c the same way and passed every check but coverage and
 mutants, which were open on `map_contention_full`.
 
@@ -334,9 +339,12 @@ weaknesses that the sign-off runs do not show:
   at one scan input reflects. Both banks now pick it as sign-off does (`flow/late_settings.tcl`).
 - The ECO's routing stage (`flow/eco_route.tcl`) walks the whole die in every attempt (about 21 minutes at two
   lanes, 35 GB), so it cannot run beside a detailed route or a whole sign-off run. Every routed ECO so far (C1, C2,
-  R10, E2) left a spacing between `clknet_0_pclk` and VDD near the APB block in its first attempt, far from any
-  changed cell, so the retry rule's second attempt (run end to end in R10 and E2) costs another 21 minutes each
-  time. The cause was not found.
+  R10, E2, C3) left a spacing between `clknet_0_pclk` and VDD near the APB block in its first attempt, far from any
+  changed cell, so the retry rule's second attempt costs another 21 minutes or more each time. The likely cause,
+  read from C3's report and the flow's DEF (runs/c3_four_lane_at_head.rst): the net carries the clock tree's
+  non-default rule (36 nm spacing on M1 to M3), its pin connections were drawn tapered to the default rule (18 nm),
+  and the ECO's router measures the held, tapered shapes against the net's rule. It was not tested, and the stage
+  was not changed.
 - The four-lane repair after routing leaves slew within 10% of the limit where the driver is already SLVT; a larger
   driver would need new wires.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
