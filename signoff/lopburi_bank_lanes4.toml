@@ -132,7 +132,8 @@ reason = "registers are word aligned, PPROT is ignored, and no writable register
 
 # Four-lane cases under full-rate READ hits: failed macros at thresholds 2 and 0, two failed macros in one row,
 # corrections alternating between the ways of a row, firmware map commands, each reset alone, and buffered rows that
-# differ in one row bit beside firmware commands
+# differ in one row bit beside firmware commands. One more case, on an idle bank, has an uncorrectable map entry that
+# MAP_CMD reads and clears leave in place and the next checked read rewrites clear.
 [[extra_bench]]
 top = "lopburi_lanes4_tb"
 files = ["tb/lopburi_fault_pkg.sv", "tb/lopburi_ref_pkg.sv", "tb/models/fakeram_256x64.sv",
@@ -141,7 +142,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=failed_macro +seed=1", "+test=failed_macro +seed=2", "+test=failed_macro_off +seed=1",
             "+test=two_macros +seed=1", "+test=alternating +seed=1", "+test=neighbour_rows +seed=1",
             "+test=map_commands +seed=1", "+test=map_commands_busy +seed=1", "+test=core_reset +seed=1",
-            "+test=apb_reset +seed=1", "+test=latency +seed=1"]
+            "+test=apb_reset +seed=1", "+test=latency +seed=1", "+test=map_error_rewrite +seed=1"]
 
 # The review cases at four lanes under full-rate READ hits, with a watch on the update buffer, and a case that takes
 # the general entries of the buffer in many orders

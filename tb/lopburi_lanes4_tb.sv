@@ -1302,6 +1302,196 @@ module lopburi_lanes4_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // uncorrectable map entries: firmware commands leave them, the next checked read rewrites them
+
+  function automatic void upset_map_entry(logic [7:0] row, int first_bit, int second_bit);
+    lopburi_fault_pkg::upset_map_bit(row, first_bit);
+    lopburi_fault_pkg::upset_map_bit(row, second_bit);
+    model.map_mem[row][first_bit] = ~model.map_mem[row][first_bit];
+    model.map_mem[row][second_bit] = ~model.map_mem[row][second_bit];
+  endfunction
+
+  function automatic logic stored_uncorrectable(logic [7:0] row);
+    logic [31:0] word;
+    secded_t     entry;
+    word = model.map_mem[row];
+    entry = model.hsiao_decode({7'b0, word[18:0]}, word[24:19], 19);
+    return entry.status == 2'd2;
+  endfunction
+
+  // At LANES = 4 a MAP_CMD read or clear leaves an uncorrectable entry in the map, and only the next checked read
+  // of the row rewrites it. The reference rewrites it at the command, so the bad word is put back after a read or
+  // clear. A set writes the entry, and there the reference is right.
+  task automatic map_command_four_lanes(input logic [1:0] op, input logic [7:0] row, input logic [4:0] position,
+                                        output logic [31:0] data);
+    logic [31:0] stored;
+    logic        bad;
+    int          waits;
+    stored = model.map_mem[row];
+    bad = stored_uncorrectable(row);
+    map_command(op, row, position, waits, data);
+    if (op != 2'd1 && bad) begin
+      model.map_mem[row] = stored;
+    end
+  endtask
+
+  task automatic clear_map_error(string what);
+    logic [31:0] status;
+    reg_write(REG_IRQ_STATUS, 32'd1 << IRQ_MAP_ERROR);
+    model.irq_status[IRQ_MAP_ERROR] = 1'b0;
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_MAP_ERROR] !== 1'b0) begin
+      fail($sformatf("%s: MAP_ERROR still set after the clear, IRQ_STATUS %h", what, status));
+    end
+  endtask
+
+  task automatic expect_map_error(logic want, string what);
+    logic [31:0] status;
+    drain(8);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_MAP_ERROR] !== want) begin
+      fail($sformatf("%s: MAP_ERROR %b, expected %b (IRQ_STATUS %h)", what, status[IRQ_MAP_ERROR], want, status));
+    end
+    check_registers(what);
+  endtask
+
+  task automatic expect_map_data(logic [31:0] data, logic [31:0] want, string what);
+    if (data !== want) begin
+      fail($sformatf("%s: MAP_DATA %h, expected %h", what, data, want));
+    end
+  endtask
+
+  // A set and a clear of a row with no lines write the map twice, so that the target row is neither buffered nor in
+  // the write history when its entry is upset.
+  task automatic push_map_history(int index);
+    logic [7:0]  spare;
+    logic [31:0] data;
+    int          waits;
+    spare = 8'(224 + index % 32);
+    map_command(2'd1, spare, 5'(random_below(POSITIONS)), waits, data);
+    map_command(2'd2, spare, 5'd0, waits, data);
+    clocks(20);
+  endtask
+
+  task automatic test_map_error_rewrite();
+    logic [7:0]  rows [$];
+    logic [7:0]  row;
+    logic        used [ROWS];
+    line_t       l;
+    int          first_bit;
+    int          second_bit;
+    int          position;
+    int          waits;
+    logic [31:0] data;
+    string       where;
+
+    fill_sets(0, 8);
+    for (int r = 0; r < ROWS; r++) begin
+      used[r] = 1'b0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      do begin
+        row = 8'(random_below(32));
+      end while (used[row]);
+      used[row] = 1'b1;
+      rows.push_back(row);
+    end
+
+    foreach (rows[i]) begin
+      row = rows[i];
+      where = $sformatf("row %0d", row);
+
+      // entry before the upset: clear, a count of 1, or a mark
+      case (i % 3)
+        1: begin
+          l = row_line(row, random_below(2));
+          lopburi_fault_pkg::read_symbol_error(l.set, 3'(line_way(l)), random_below(CODEWORDS),
+                                               random_below(POSITIONS), random_symbol());
+          send(OP_READ, l, 1'b0);
+          drain();
+          clear_row_faults(row);
+        end
+        2: begin
+          map_command(2'd1, row, 5'(random_below(POSITIONS)), waits, data);
+        end
+        default: begin
+        end
+      endcase
+
+      // two bits of the stored codeword flipped, nothing of the row pending
+      push_map_history(2 * i);
+      first_bit = random_below(25);
+      second_bit = (first_bit + 1 + random_below(24)) % 25;
+      upset_map_entry(row, first_bit, second_bit);
+      $display("map error: row %0d, entry %h before the upset, bits %0d and %0d flipped", row,
+               model.map_mem[row] ^ ((32'd1 << first_bit) | (32'd1 << second_bit)), first_bit, second_bit);
+      if (!stored_uncorrectable(row)) begin
+        fail($sformatf("%s: the flipped entry %h decodes as correctable", where, model.map_mem[row]));
+      end
+      clocks(8);
+
+      // MAP_CMD reads leave the entry in place
+      for (int n = 0; n < 2; n++) begin
+        clear_map_error({where, " read"});
+        map_command_four_lanes(2'd0, row, 5'd0, data);
+        expect_map_data(data, 32'h0, $sformatf("%s, MAP_CMD read %0d", where, n + 1));
+        expect_map_error(1'b1, $sformatf("%s, MAP_CMD read %0d of the uncorrectable entry", where, n + 1));
+      end
+
+      // a MAP_CMD clear reads the entry and leaves it too
+      clear_map_error({where, " clear"});
+      map_command_four_lanes(2'd2, row, 5'd0, data);
+      expect_map_data(data, 32'h0, {where, ", MAP_CMD clear"});
+      expect_map_error(1'b1, {where, ", MAP_CMD clear of the uncorrectable entry"});
+      clear_map_error({where, " read after the clear"});
+      map_command_four_lanes(2'd0, row, 5'd0, data);
+      expect_map_data(data, 32'h0, {where, ", MAP_CMD read after the clear"});
+      expect_map_error(1'b1, {where, ", MAP_CMD read after the clear"});
+
+      // the first checked read rewrites it clear
+      clear_map_error({where, " checked read"});
+      send(OP_READ, row_line(row, random_below(2)), logic'(random32()));
+      expect_map_error(1'b1, {where, ", first checked read"});
+      if (stored_uncorrectable(row)) begin
+        fail($sformatf("%s: the reference kept the uncorrectable entry after a checked read", where));
+      end
+      clear_map_error({where, " second checked read"});
+      send(OP_READ, row_line(row, random_below(2)), logic'(random32()));
+      expect_map_error(1'b0, {where, ", second checked read"});
+      clear_map_error({where, " read after the rewrite"});
+      map_command_four_lanes(2'd0, row, 5'd0, data);
+      expect_map_data(data, 32'h0, {where, ", MAP_CMD read after the rewrite"});
+      expect_map_error(1'b0, {where, ", MAP_CMD read after the rewrite"});
+
+      // a MAP_CMD set on a fresh upset writes the mark with a count of 0
+      push_map_history(2 * i + 1);
+      first_bit = random_below(25);
+      second_bit = (first_bit + 1 + random_below(24)) % 25;
+      upset_map_entry(row, first_bit, second_bit);
+      clocks(8);
+      position = random_below(POSITIONS);
+      clear_map_error({where, " set"});
+      map_command_four_lanes(2'd1, row, 5'(position), data);
+      expect_map_data(data, {13'b0, 8'd0, 5'(position), 5'(position), 1'b1}, {where, ", MAP_CMD set"});
+      expect_map_error(1'b1, {where, ", MAP_CMD set on the uncorrectable entry"});
+
+      // the mark decodes a bad symbol at its position in every codeword as an erasure
+      clear_map_error({where, " read of the mark"});
+      l = row_line(row, random_below(2));
+      for (int k = 0; k < CODEWORDS; k++) begin
+        lopburi_fault_pkg::read_symbol_error(l.set, 3'(line_way(l)), k, position, random_symbol());
+      end
+      send(OP_READ, l, 1'b0);
+      drain();
+      clear_row_faults(row);
+      map_command_four_lanes(2'd0, row, 5'd0, data);
+      expect_map_data(data, {13'b0, 8'd0, 5'(position), 5'(position), 1'b1}, {where, ", MAP_CMD read of the mark"});
+      expect_map_error(1'b0, {where, ", checked read and MAP_CMD read of the mark"});
+      map_command(2'd2, row, 5'd0, waits, data);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // core reset in mid-traffic
 
   task automatic test_core_reset();
@@ -1590,6 +1780,7 @@ module lopburi_lanes4_tb;
       "neighbour_rows":   test_neighbour_rows();
       "map_commands":     test_map_commands(1'b0);
       "map_commands_busy": test_map_commands(1'b1);
+      "map_error_rewrite": test_map_error_rewrite();
       "core_reset":       test_core_reset();
       "apb_reset":        test_apb_reset();
       "latency":          test_latency();

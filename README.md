@@ -349,6 +349,10 @@ weaknesses that the sign-off runs do not show:
   driver would need new wires.
 - The two-lane bank's review and cover benches fail at LANES = 4 and are not run in the four-lane sign-off
   (`tb/pending`). They state the two-lane buffer and accept timing, and the locked bench may not change.
+- The main bench's reference (locked) rewrites an uncorrectable map entry clear at a `MAP_CMD` read or clear,
+  which is the two-lane rule, so at LANES = 4 that bench cannot show that the entry stays until the next checked
+  read. The four-lane bench's `map_error_rewrite` run shows it, with the bad word put back in its reference after
+  each such command, on three rows of an idle bank for one seed. No run checks the rule under traffic.
 - The four-lane benches reach general entries 0 to 6, each in at least two allocation orders (`buffer_entries`), and
   no run holds more than seven at once. The specification does not say which free entry a new row takes; the benches
   see the lowest first, and with that rule and the buffer search's bound of eight held, entries 8 to 10 cannot be
